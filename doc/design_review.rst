@@ -1,0 +1,144 @@
+Design review findings
+======================
+
+The plan was read against the requirements by readers who had no part in it.
+Each finding below has a concrete failing case. The fix is in the
+specification, and the last column names the testbench run or flow run that
+covers it (bench runs are named by their ``+test=`` argument). R1 to R11 come
+from the first reading and S1 to S4 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Periods counted written symbols, so one idle cycle in 64 stretched a
+       period to 65 cycles and the receive latency to 269. When traffic
+       stopped, up to 256 decoded symbols stayed in the banks.
+     - serious
+     - Free-running 64-cycle periods, a word written every cycle with a valid
+       flag, metrics and traceback state held on invalid words, merge from
+       the best-metric state, output gated per block.
+     - ``gaps`` (one gap in 64, 10% random, bursts, a stopping stream; every
+       symbol's latency measured), ``workload``
+   * - R2
+     - Back-to-back register transfers were acknowledged one behind, because
+       the input registers still held the old request in the cycle after
+       ``reg_ack`` and nothing returned to zero.
+     - serious
+     - Four-phase handshake. The control side takes no request until the
+       synchronized acknowledge is low.
+     - ``regs`` (ID, STATUS, write, read back, each next request in the cycle
+       after ``reg_ack``)
+   * - R3
+     - With the acknowledge synchronizer in the symbol reset, ``reg_ack``
+       pulsed about 40 ns into a symbol reset with cleared read data.
+     - serious
+     - The symbol reset is asserted only after the control side has stopped
+       acknowledging (see S4). A pending request is repeated after the reset,
+       so command registers are idempotent.
+     - ``resets`` (each reset at its minimum length, asserted in every symbol
+       cycle of a read and of a write, ``reg_ack`` watched throughout)
+   * - R4
+     - The receive logic did not fit east of the SRAM stack: 233,000 um2 for
+       about 218,000 um2 of cells, 94% local utilization.
+     - serious
+     - The receive column takes the whole east end below the north band. The
+       register file and LMS updater sit below the stack.
+     - floorplan check in CI (utilization per region after global placement)
+   * - R5
+     - The first-tap loop came to 7.21 ns with derate against 7.29 ns,
+       leaving 0.08 ns for wires.
+     - serious
+     - Only the X copies of taps 1 and 2 and the output register are in the
+       loop. Taps 3..L use X1. Carry-select adder on bits 17..8. Registers
+       kept in synthesis. The loop is its own path group.
+     - placed timing with the loop's path group in every run (runs/),
+       precoder unit test of the retimed taps
+   * - R6
+     - Unsigned radix-4 digits make every negative X wrong: X = -1 with
+       H1 = 0.5 gave 130,944 instead of -128.
+     - moderate
+     - The top digit is signed, with multiples +-H1 and +-2H1.
+     - precoder unit test (all 1,024 values of X for three extreme taps and
+       random complex taps)
+   * - R7
+     - A bank switch crosses a synchronizer, so RTL and netlist switch one
+       symbol apart and an exact compare fails across the switch.
+     - moderate
+     - SWITCH_COUNT holds the count of the first X of the new bank, and the
+       testbench aligns the model from it.
+     - ``banks`` (APPLY swept over every phase in full-rate traffic,
+       back-to-back APPLYs, write to the bank in use)
+   * - R8
+     - The LMS updater needs the extended decision, but bits 11..10 were
+       dropped. In 16-QAM y = 1100 wrapped to 76 and the updater used 128
+       instead of 1152.
+     - moderate
+     - Bits 11..10 travel beside the metric stages and the extended decision
+       is formed at 12 bits.
+     - ``lms`` (1/64 residual interference on tap 1 at full-scale inputs)
+   * - R9
+     - Gating a datapath by its port strobe froze symbols in flight. A lone
+       word never left the transmit pipeline.
+     - moderate
+     - Every stage has its own valid, and stateful registers are gated by
+       their own stage's valid.
+     - ``gaps`` (single word, alternate words, one in four; exactly one
+       ``tx_sym_valid`` pulse per word, 3 cycles each)
+   * - R10
+     - SRAM input hold was budgeted on the address alone at small slews. At
+       real slews about 650 delay cells are needed on all 65 inputs.
+     - moderate
+     - The macros are clocked about 0.5 ns ahead of their channel registers,
+       and the channels keep rows for delay cells.
+     - hold at the SRAM pins in the sign-off timing reports, channel
+       utilization in the floorplan check
+   * - R11
+     - Abutted R0 and MX macros break Metal2 spacing in about 1,300 places.
+     - moderate
+     - Back-to-back macros keep a 2 um gap.
+     - macro spacing in the floorplan check, DRC of the merged GDS
+   * - S1
+     - A symbol reset in the cycle after ``reg_ack`` cleared the acknowledge
+       synchronizer at once, so the control side captured the old request
+       from its input registers again. Its acknowledge was then taken as the
+       next request's, and that request was lost.
+     - serious
+     - After each ``reg_ack`` the control side blocks capture at the next two
+       edges and waits for the synchronized acknowledge low. Its
+       synchronizer is reset by ``ctl_rst_n`` only.
+     - ``resets`` (symbol reset in the cycle after ``reg_ack`` with the next
+       request presented at once)
+   * - S2
+     - With traffic stopped after bank A was used, APPLY B made A writable,
+       but the next symbol still needed H1 of A for the product with the last
+       X. Rewriting A changed that symbol.
+     - serious
+     - A bank is in use while the select, X or X1 names it, and writes to it
+       are refused and flagged.
+     - ``banks`` (stopped-traffic case)
+   * - S3
+     - A control reset cleared the held address and data while the symbol
+       side could still sample the request high, so a write could land on
+       another register.
+     - serious
+     - The held request registers have no reset and load only through an
+       enable that the reset clears. The control side waits for the
+       acknowledge low after its reset.
+     - ``resets`` (control reset during a write in flight)
+   * - S4
+     - A symbol reset cleared ``reg_ack`` and ``reg_rdata`` asynchronously
+       while the requester sampled them.
+     - moderate
+     - ``reg_ack`` and ``reg_rdata`` are reset by ``ctl_rst_n`` only. The
+       control side sees ``sym_rst_n`` through a synchronizer, stops
+       acknowledging, and only then is the symbol reset asserted.
+     - ``resets`` (outputs change only at ``ctl_clk`` edges)
+
+No requirement was eased by either reading.

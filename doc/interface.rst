@@ -1,0 +1,146 @@
+thp_codec interface
+===================
+
+This is what the chip sees of ``thp_codec``: its ports, its register map and
+the protocol of the register port. Together with the specification it is
+meant to be complete enough to write a testbench from.
+
+Ports
+-----
+
+Every input goes first to a register and every output comes straight from one.
+
+================= ==== ==== ========= ====== =============================================
+port              dir  bits clock     edge   meaning
+================= ==== ==== ========= ====== =============================================
+``tx_pld_valid``  in   1    sym_clk   west   a payload word is present
+``tx_pld_data``   in   7    sym_clk   west   payload word, packed low first
+``rx_pld_valid``  out  1    sym_clk   west   a decoded payload word is present
+``rx_pld_data``   out  7    sym_clk   west   decoded payload word, 0 while not valid
+``tx_sym_valid``  out  1    sym_clk   east   a precoded symbol is present
+``tx_sym_i``      out  10   sym_clk   east   precoded symbol, in-phase rail
+``tx_sym_q``      out  10   sym_clk   east   precoded symbol, quadrature rail
+``rx_sym_valid``  in   1    sym_clk   east   an equalized symbol is present
+``rx_sym_i``      in   12   sym_clk   east   equalized symbol, in-phase rail
+``rx_sym_q``      in   12   sym_clk   east   equalized symbol, quadrature rail
+``reg_req``       in   1    ctl_clk   south  request, held until acknowledged
+``reg_write``     in   1    ctl_clk   south  1 for a write
+``reg_addr``      in   8    ctl_clk   south  register address
+``reg_wdata``     in   32   ctl_clk   south  write data
+``reg_ack``       out  1    ctl_clk   south  one-cycle acknowledge
+``reg_rdata``     out  32   ctl_clk   south  read data, valid while ``reg_ack`` is high
+``scan_en``       in   1    both      south  scan shift enable, clock-gate test enable
+``scan_mode``     in   1    both      south  scan mode, bypasses the reset synchronizers
+``scan_in``       in   8    both      south  scan chain inputs
+``scan_out``      out  8    both      south  scan chain outputs
+``sym_clk``       in   1              south  symbol clock, 133 MHz
+``ctl_clk``       in   1              south  control clock, 50 MHz
+``sym_rst_n``     in   1              south  symbol-domain reset, active low
+``ctl_rst_n``     in   1              south  control-domain reset, active low
+================= ==== ==== ========= ====== =============================================
+
+There is no backpressure. The payload and symbol streams take one word per
+``sym_clk`` cycle at most, with any gaps. Valid words are taken only while
+their path is enabled. Words offered while a path is disabled are dropped, and
+so are words offered while the symbol domain is in reset.
+
+Register port protocol
+----------------------
+
+The requester drives ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` on ``ctl_clk`` and holds all four until it samples ``reg_ack``
+high. ``reg_rdata`` is valid in that same cycle, and is 0 after a write. The
+requester may present the next request from the following cycle. ``reg_ack``
+is high for exactly one cycle for each request.
+
+Every register lives in the symbol domain, and the crossing is a four-phase
+handshake:
+
+1. The idle control side captures the request into held registers and raises
+   a request level, which is synchronized into the symbol domain.
+2. The symbol side performs the access in one ``sym_clk`` cycle, loads its
+   read-data register and raises an acknowledge level, which is synchronized
+   back.
+3. The control side captures the read data into ``reg_rdata``, pulses
+   ``reg_ack`` and drops the request level.
+4. The symbol side drops its acknowledge when it sees the request low. The
+   control side takes no new request until it sees the acknowledge low and,
+   in any case, not at the two ``ctl_clk`` edges after a ``reg_ack``, because
+   its input registers still hold the old request then.
+
+A transfer takes about 12 ``ctl_clk`` cycles. Held request data and read data
+are stable whenever the other domain samples them, because they are qualified
+by the synchronized levels.
+
+Register map
+------------
+
+Addresses count 32-bit registers. An address that is not listed reads 0 and
+ignores writes. Taps beyond L = 6 (addresses 0x16, 0x17, 0x26, 0x27, 0x36,
+0x37) are not listed.
+
+======= ============== ====== ======================================================== ============
+address name           access fields                                                   reset
+======= ============== ====== ======================================================== ============
+0x00    ID             RO     31..16 0x5448, 15..8 version 0x01, 7..0 tap count L      0x54480106
+0x01    CTRL           RW     0 TX_EN, 1 RX_EN, 2 LMS_EN                                0
+0x02    MODE           RW     1..0 QAM mode: 0 16-QAM, 1 64-QAM, 2 256-QAM             0
+0x03    BANK           RW     0 selected bank (0 A, 1 B). A write applies the bank     0
+0x04    STATUS         RO/W1C 0 TX_ACTIVE, 1 RX_ACTIVE, 2 BANK_A_BUSY,                  0x00000004
+                              3 BANK_B_BUSY, 8 MODE_REFUSED, 9 TAP_REFUSED
+0x05    SWITCH_COUNT   RO     31..0 transmit count of the first X of the last switch   0
+0x06    TX_COUNT       RO     31..0 symbols sent since reset                           0
+0x07    LMS_CTRL       RW     3..0 step exponent mu, 8 CLEAR (write 1, reads 0)         0
+0x10+k  TAP_A[k+1]     RW     9..0 real part, 25..16 imaginary part of tap k+1         0
+0x20+k  TAP_B[k+1]     RW     as TAP_A                                                 0
+0x30+k  LMS_EST[k+1]   RO     15..0 AI[k+1] bits 23..8, 31..16 AQ[k+1] bits 23..8      0
+======= ============== ====== ======================================================== ============
+
+k runs from 0 to L-1. Unused bits read 0. Tap fields are two's complement with
+8 fraction bits.
+
+Status bits:
+
+- TX_ACTIVE is 1 while a valid word is anywhere in the transmit pipeline
+  before the X register.
+- RX_ACTIVE is 1 until 320 cycles after the last valid receive input.
+- BANK_A_BUSY and BANK_B_BUSY are 1 while the bank is in use: selected, or
+  the bank of X or of X1.
+- MODE_REFUSED and TAP_REFUSED are sticky and cleared by writing 1 to them.
+
+Where requests meet
+-------------------
+
+Only one register access is in progress at a time, so requests never meet each
+other. They meet the datapaths as follows.
+
+======================================== ==============================================================
+case                                     outcome
+======================================== ==============================================================
+write to a tap of the bank in use        refused, the tap keeps its value, TAP_REFUSED is set
+write to a tap of the other bank         done in the access cycle; 3H1 follows one cycle later
+APPLY (write to BANK)                    the select changes in the access cycle, and every X produced
+                                         after it uses the new bank
+APPLY while a switch is in flight        the last APPLY wins. SWITCH_COUNT takes the count of the
+                                         first X whose bank differs from the previous X's bank
+APPLY of the selected bank               no change
+write to MODE while a path is enabled    refused, MODE keeps its value, MODE_REFUSED is set
+or active, or of the value 3
+write to CTRL                            done in the access cycle. A path disabled mid-stream still
+                                         outputs the words already taken
+read of LMS_EST while it updates         the old or the new pair, both rails from the same cycle
+read of TX_COUNT or STATUS in traffic    the value in the access cycle
+write of LMS_CTRL with CLEAR set         accumulators and symbol counter cleared, pass ended
+any transfer across sym_rst_n            the request is held, then carried out after the reset
+                                         ends; ``reg_ack`` does not rise while the symbol domain
+                                         is in reset. A write that was carried out before the reset
+                                         is carried out again afterwards
+any transfer across ctl_rst_n            ``reg_ack`` and ``reg_rdata`` clear. A write in flight takes
+                                         effect at most once; the requester must issue it again
+request in the first cycle after a reset taken once the control side has seen the acknowledge low,
+                                         at most four ``ctl_clk`` cycles later
+======================================== ==============================================================
+
+Because a request pending at a symbol reset is repeated, every command
+register is idempotent: writing BANK, CTRL, MODE or LMS_CTRL twice has the
+effect of writing it once, and a W1C write to STATUS clears nothing new.

@@ -1,0 +1,420 @@
+thp_codec specification
+=======================
+
+``thp_codec`` is the Tomlinson-Harashima precoded trellis-coded modulation
+codec of the backhaul modem. It is hardened as one flat macro on IHP SG13G2.
+The transmit path takes 7-bit payload words, encodes them with an 8-state
+rate-2/3 trellis code, maps them onto 16-, 64- or 256-QAM and precodes the
+symbols with a complex feedback filter whose taps come from the far end. The
+receive path reduces equalized symbols modulo the same lattice, decodes them
+with a Viterbi decoder whose survivors sit in five 64x64 SRAMs, and returns the
+payload. A slow LMS updater estimates the residual intersymbol interference for
+the far end's precoder. Both paths take one symbol per cycle of the 133 MHz
+symbol clock, so 256-QAM carries 7 x 133 = 931 Mb/s of payload.
+
+The port list, the register map and the register-port protocol are in the
+interface description. This document gives the arithmetic, the pipelines, the
+clocking and reset behaviour, and the floorplan.
+
+Clocks and modes
+----------------
+
+=========== ========= ============================================================
+clock       period    use
+=========== ========= ============================================================
+``sym_clk`` 7.518 ns  both datapaths, the register file, the SRAMs
+``ctl_clk`` 20 ns     the control side of the register port only
+=========== ========= ============================================================
+
+The two clocks are asynchronous. There are two modes. In ``func`` both clocks
+run at the periods above with ``scan_en`` and ``scan_mode`` low. In ``shift``
+both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` high.
+
+Number formats
+--------------
+
+Every value is two's complement. A transmitted symbol has 10 bits per rail and
+lies in the modulo interval [-512, 512). A 16-, 64- or 256-QAM constellation has
+M = 4, 8 or 16 levels per rail. Level index i (0 to M-1) sits at
+(2i - M + 1) d with d = 512/M, so the lattice period 2Md is 1024 in every mode
+and the modulo reduction is always a wrap to 10 bits.
+
+=========== ==== ===== ========================== ===================
+mode        M    d     levels                     uncoded bits
+=========== ==== ===== ========================== ===================
+16-QAM      4    128   -384, -128, 128, 384       1
+64-QAM      8    64    -448 to 448, step 128      3
+256-QAM     16   32    -480 to 480, step 64       5
+=========== ==== ===== ========================== ===================
+
+A tap has 10 bits with 8 fraction bits, so it covers [-2, 2). A received
+symbol has 12 bits per rail at the scale of a transmitted one and spans four
+lattice periods. Products are kept at full width and never rounded. The only
+loss of precision is the final truncation of the precoder sum.
+
+Transmit path
+-------------
+
+Payload and trellis code
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A payload word ``tx_pld_data`` is packed low first. Bits 1..0 are the coded
+bits x2 x1 (x1 = bit 0) and the bits above are the uncoded bits u, as many as
+the mode uses (u0 = bit 2). 16-QAM reads bits 2..0, 64-QAM bits 4..0 and
+256-QAM all 7. The other bits are ignored.
+
+The encoder is Ungerboeck's 8-state systematic feedback code for
+two-dimensional signal sets with parity-check polynomials h0 = 11, h1 = 02 and
+h2 = 04 (octal), from "Trellis-coded modulation with redundant signal sets,
+Part II: State of the art", table I. Its parity equation is
+
+    z0[n] = z0[n-3] xor z1[n-1] xor z2[n-2]
+
+with z1 = x1 and z2 = x2. We realize it with a state S = (s2, s1, s0), where
+z0 = s0 and the next state is
+
+    s2' = s0,  s1' = s2 xor x2,  s0' = s1 xor x1
+
+The state is 0 after reset and changes only on a valid word. The subset label
+is z = (z2, z1, z0), read as the 3-bit number 4 z2 + 2 z1 + z0.
+
+Note the trellis this gives. A state S' = (a, b, c) is entered from exactly
+four states, one for each (x2, x1), namely P = (b xor x2, c xor x1, a). Every
+branch into S' carries z0 = a. The receive side uses these two facts.
+
+Set partitioning and mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A point has level indices (iI, iQ). The eight subsets are the cosets of 2RZ2 in
+the lattice of level indices, labelled by
+
+    z0 = iI[0] xor iQ[0],  z1 = iI[0],  z2 = iI[1] xor iQ[1]
+
+so z0 splits the two cosets of RZ2, z1 the cosets of 2Z2 within them and z2 the
+cosets of 2RZ2. The uncoded bits choose the point in the subset:
+
+=========== ===================== =====================
+index bit   iI                    iQ
+=========== ===================== =====================
+0           z1                    z0 xor z1
+1           u0                    u0 xor z2
+2           u1                    u2
+3           u3                    u4
+=========== ===================== =====================
+
+A mode with M levels uses index bits up to log2(M) - 1. The mapper output is
+V = (2i - M + 1) d on each rail. For example, the 256-QAM word 0x5A has
+x1 = 0, x2 = 1 and u = 10110 (u4 to u0). With encoder state 0 the label is 4,
+iI = 0100 and iQ = 1110, so VI = (8 - 15) x 32 = -224 and
+VQ = (28 - 15) x 32 = 416.
+
+Precoder
+~~~~~~~~
+
+The precoder removes the far end's residual intersymbol interference
+H(z) = 1 + H1 z^-1 + ... + HL z^-L before it happens. The tap count L is 6 and
+is a constant of the design. For each valid symbol V the precoded symbol is
+
+    X[n] = bits 17..8 of (256 V[n] - H1 X[n-1] - H2 X[n-2] - ... - HL X[n-L])
+
+computed modulo 2^18, so X[n] is the sum divided by 256, rounded down, and
+wrapped to 10 bits. The complex product H X is
+(Hr Xr - Hi Xi) + j (Hr Xi + Hi Xr). X is 0 after reset. For example, with
+H1 = 0.5 (128), all other taps 0, X[n-1] = 100 and V[n] = 32, the sum is
+8192 - 12800 = -4608 and X[n] = -18.
+
+The hardware uses the transposed form. With R(L+1) = 0, each valid symbol does
+
+    X      = bits 17..8 of (256 V + R2 - H1 X)
+    Rk     = R(k+1) - Hk X    for k = 2..L
+
+where X on the right is the previous symbol. The loop from X through tap 1 back
+to X can't be pipelined. To keep it inside one cycle, the loop's sum loads only
+the copies of X that feed taps 1 and 2 and the output register, and taps 3..L
+read a second register X1 that holds X one symbol later. Their products are
+added one position closer to R2, which gives the same sums. Multiples of H1
+come from radix-4 digits of X, whose top digit is signed (-2 x9 + x8), so the
+multiples are 0, +-H1, +-2H1 and 3H1. Each tap bank keeps 3H1 in a register.
+Negation is an inversion with a carry-in. Partial sums stay in carry-save form
+until the final adder of the loop.
+
+Tap banks
+~~~~~~~~~
+
+Two tap banks, A and B, each hold L complex taps. The bank select names the
+bank that new symbols use. Every product Hk X[m] uses the bank that was
+selected when X[m] was produced, whatever cycle the product is formed in, so a
+switch takes effect exactly from one symbol on. The transmit symbol count of
+the first X produced with a bank different from the previous X's bank is kept
+in ``SWITCH_COUNT``. The count is the number of symbols sent since reset, so the
+first symbol after reset has count 0.
+
+A bank is in use while the select names it or while X or X1 was produced with
+it, because a product of that X is still to be formed. A register write to a
+bank in use is refused and flagged. Only the other bank can be written, and
+it can be applied afterwards.
+
+Transmit timing
+~~~~~~~~~~~~~~~
+
+A word is taken when ``tx_pld_valid`` is high at a rising edge of ``sym_clk``
+and the transmit path is enabled. It moves through four registers, one per
+edge:
+
+===== =============================================== ==========================
+edge  register                                        place
+===== =============================================== ==========================
+t     input register                                  west pins
+t+1   label and uncoded bits, encoder state           half way across the north band
+t+2   mapper output V                                 precoder
+t+3   X and the output register                       east pins
+===== =============================================== ==========================
+
+So ``tx_sym_valid`` is high for exactly one cycle per word, 3 cycles after the
+word's input register, whatever the gaps between words. The limit is 5. Every
+stage carries its own valid bit, and a stateful register (encoder state, X, X1,
+the partial sums) loads only on the valid of its own stage. ``tx_sym_i`` and
+``tx_sym_q`` hold the last X while ``tx_sym_valid`` is low.
+
+Receive path
+------------
+
+Modulo reduction and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A received rail y has 12 bits. Its low 10 bits, as a signed number r, are the
+symbol reduced modulo the lattice. The points whose level index is c modulo 4
+(c = 0..3) lie 8d apart, and 8d divides 1024, so the nearest such point and its
+wrapped error come from one subtraction and a bit slice. With
+q = y - (2c - M + 1) d, the error is
+
+    e(c) = q wrapped to [-4d, 4d), that is the low log2(8d) bits of q, signed
+
+and the nearest point of class c has level index i = c + 4k, where
+k = ((q - e(c)) / 8d) mod (M/4). In 16-QAM k is always 0 and |e| reaches 512.
+
+Four classes per rail give 16 two-dimensional candidates (cI, cQ) with
+distance e_I(cI)^2 + e_Q(cQ)^2. Subset z contains the two candidates with
+cI[0] = z1, cQ[0] = z0 xor z1 and (cI[1], cQ[1]) equal to (0, z2) or
+(1, not z2). The branch metric BM[z] is the smaller of the two distances, and
+the first candidate (cI[1] = 0) wins a tie. The metric is unsigned and needs
+20 bits, because 512^2 + 512^2 = 2^19. The subset's best point is given by its
+five uncoded bits, from the level indices of the winning candidate
+(u0 = iI[1], u1 = iI[2], u2 = iQ[2], u3 = iI[3], u4 = iQ[3], zero above the
+mode's width).
+
+The tentative decision is the best of the 16 candidates, that is the subset
+with the smallest BM, the lowest label winning a tie. Its error (eI, eQ) and its
+extended value, y - e taken to 12 bits on each rail, go to the LMS updater.
+The extended value keeps bits 11..10 that the metrics drop. For example, in
+16-QAM y = 1100 reduces to r = 76, the nearest point is 128, e = -52 and the
+extended decision is 1152.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Eight state metrics of 23 bits are updated on every valid symbol. For state
+S' = (a, b, c) and each d = (x2, x1), the candidate is
+SM[P] + BM[z] with P = (b xor x2, c xor x1, a) and z = (x2, x1, a). The new
+SM[S'] is the smallest candidate and the 2-bit decision of S' is its d; the
+lowest d wins a tie. Metrics start at 0, are never normalized and wrap modulo
+2^23. Two metrics are compared by the sign bit of their 23-bit difference.
+
+This is exact as long as every compared pair is less than 2^22 apart. Any state
+reaches every state in two steps, so the spread of the metrics is at most two
+branch metrics, 2 x 2^19 = 2^20. A candidate adds one more branch metric, so
+compared values differ by less than 3 x 2^19 < 2^21, half the bound. On a cycle
+without a valid symbol the metrics hold.
+
+Survivor memory
+~~~~~~~~~~~~~~~
+
+Each survivor word is one symbol's ACS result:
+
+========= =========================================================
+bits      content
+========= =========================================================
+15..0     decisions, 2 bits per state, state 0 lowest
+55..16    best points, 5 bits per subset, subset 0 lowest
+56        valid flag
+63..57    masked off (not written)
+========= =========================================================
+
+A word is written on every cycle, whether or not a symbol is valid, into five
+single-port 64x64 SRAMs. Time is cut into free-running periods of 64 write
+edges, counted from reset. The word of the k-th write edge after reset goes to
+address k mod 64 of bank floor(k / 64) mod 5, and k = 0 is the edge two cycles
+after the symbol domain leaves reset (see Resets). Block j is the 64 words of
+period j.
+
+In period p the banks do the following, so no bank is read and written in one
+cycle:
+
+=========== ============================== ===========================
+bank        role in period p               order
+=========== ============================== ===========================
+p mod 5     write block p                  addresses 0 to 63
+p-1 mod 5   merge traceback of block p-1   63 down to 0
+p-2 mod 5   idle (waits for that merge)
+p-3 mod 5   decode traceback of block p-3  63 down to 0
+p-4 mod 5   forward read of block p-4      0 to 63
+=========== ============================== ===========================
+
+Traceback and output
+~~~~~~~~~~~~~~~~~~~~
+
+A traceback walks a block from address 63 down to 0 with a state S. At each
+word, if the valid flag is set, the decision d = (x2, x1) of S gives the
+symbol's label z = (x2, x1, S[2]) and the previous state
+(S[1] xor x2, S[0] xor x1, S[2]). A word without the valid flag leaves S as it
+is.
+
+The merge traceback of block j starts from the state with the best metric
+after the last word of block j (the lowest state index winning a tie) and runs
+through block j. Its final state starts the decode traceback of block j-1,
+which runs through block j-1 and records each word's label. The forward read
+then takes block j-1 in address order and outputs, for every word with the
+valid flag set, the payload {u of the decoded subset, z2, z1}, where u is that
+subset's best point in the word. Payload bits above the mode's width are 0.
+``rx_pld_data`` is 0 while ``rx_pld_valid`` is low.
+
+A block is output only if the receive path was enabled when the block's
+first word was loaded into the input register. After reset, and after the
+receive enable is set, output therefore stays off until the first block
+written since then reaches its forward read, which hides words from before.
+Words taken just before a disable still drain out. A symbol that arrives 128 cycles or more after the
+enabling register write has completed is always output.
+
+Receive timing
+~~~~~~~~~~~~~~
+
+The receive latency counts register stages from the input register at the
+``rx_sym_`` pins to the output register at the ``rx_pld_`` pins. A symbol whose
+input register loads at edge t leaves at edge t + 265 in every case, so gaps in
+the input change nothing and the pipe drains when traffic stops. The limit is
+268.
+
+=========== ======================================================
+edge        stage
+=========== ======================================================
+t           input register, enable applied
+t+1         errors of the four classes per rail
+t+2         squares
+t+3         branch metrics, best points, tentative decision
+t+4         state metrics and decisions
+t+5         write register
+t+6         SRAM write (write edge k = t + 4 - E, see Resets)
+t+6+256     SRAM read of the forward output, four periods later
+t+263       capture register
+t+264       payload assembly
+t+265       output register
+=========== ======================================================
+
+Two results arrive in exactly the cycle they are used: the final state of a
+merge traceback, which starts the decode traceback of the block before, and
+the label of a block's first symbol, which the forward read uses as the decode
+writes it. No register may be added on either path.
+
+The decode traceback stores labels in one 64-entry register buffer whose
+address order alternates between blocks. The forward read of block j-1 reads
+each entry in the same cycle as the decode of block j rewrites it.
+
+LMS updater
+~~~~~~~~~~~
+
+The updater estimates the residual interference taps seen at this receiver.
+It keeps the extended decisions D[n-1] .. D[n-L] of the last L valid symbols and
+one 24-bit accumulator per rail and tap. While the LMS enable is set, a counter
+counts valid symbols, and on every L-th one (when the counter reaches L-1,
+starting from 0 after reset, enable or clear) the updater takes that symbol's
+error e[n] and the L stored decisions, and then adds for k = 1..L, one tap per
+cycle,
+
+    AI[k] += (eI DI[n-k] + eQ DQ[n-k]) >> mu
+    AQ[k] += (eQ DI[n-k] - eI DQ[n-k]) >> mu
+
+where >> is an arithmetic shift of the 23-bit sum, and the accumulators wrap
+at 24 bits. That is the real and imaginary part of e times the conjugate of D.
+The decision history shifts on every valid symbol, whether the updater is
+enabled or not. A register reads bits 23..8 of each accumulator. Writing the
+clear bit zeroes the accumulators and the counter and ends a pass in progress.
+
+Reading the estimate of a tap while that tap updates returns either the old or
+the new pair. Both rails always come from the same cycle.
+
+Register access and modes
+-------------------------
+
+Every register lives in the symbol domain. The QAM mode can be written only
+while both paths are disabled and idle. The transmit path is idle when no
+valid word is in its pipeline and the receive path is idle 320 cycles after
+its last valid input, which is more than its 265-cycle latency. Otherwise the
+write is refused and flagged. The interface description gives the map and the
+handshake.
+
+Resets
+------
+
+``sym_rst_n`` and ``ctl_rst_n`` are active low. Each clears its own domain
+only. Assertion is asynchronous, and release passes a two-stage synchronizer
+in the domain's own clock. ``scan_mode`` makes each reset synchronizer pass its
+reset pin straight through.
+
+The control side must stop acknowledging before the symbol registers that it
+reads are cleared, so the symbol domain's reset is asserted only once the
+control side has seen ``sym_rst_n`` low and held its acknowledge. The assertion
+path is two ``ctl_clk`` synchronizer stages, one stage that stops acknowledges,
+one that confirms it, and two ``sym_clk`` stages, at most 3 x 20 + 20 + 3 x 7.5
+ns, or about 103 ns. While ``ctl_rst_n`` is low the hold is already set and the
+symbol reset asserts within three ``sym_clk`` cycles. When the symbol domain leaves reset, the control side resumes acknowledging
+three ``ctl_clk`` edges after the confirmation has fallen, because the symbol
+side still sees the old confirmation for up to three ``sym_clk`` cycles and a
+new reset in that window asserts at once. Release does not wait:
+the symbol domain leaves reset after the second rising edge of ``sym_clk`` at
+which ``sym_rst_n`` is high (edges E0 and E0 + 1), and E = E0 + 2 is the first
+edge at which its registers load. The first survivor word after reset is
+written at edge E + 2.
+
+=========== ============== ======================================================
+reset       minimum low    why
+=========== ============== ======================================================
+sym_rst_n   200 ns         covers the 103 ns assertion path with margin, then
+                           clears the whole symbol domain asynchronously
+ctl_rst_n   80 ns          four ``ctl_clk`` cycles, so the control side's
+                           synchronizers and acknowledge hold are set
+=========== ============== ======================================================
+
+Both clocks must run during a reset. The effect of each reset alone:
+
+- ``sym_rst_n`` clears both datapaths, every register of the map, the LMS
+  updater and the symbol side of the register port. Symbols in flight are
+  lost and output valids go low. A register request that is pending is held
+  and carried out after the reset ends, so every command register is
+  idempotent. ``reg_ack`` does not rise while the symbol domain is in reset.
+- ``ctl_rst_n`` clears the control side of the register port and drops its
+  request level. A write in flight takes effect at most once, with its own
+  address and data, because the held request registers are not reset and are
+  loaded only through an enable that the reset clears. ``reg_ack`` and
+  ``reg_rdata`` are cleared by this reset only, so they never change
+  asynchronously to ``ctl_clk``.
+
+Scan and clock gating
+---------------------
+
+The design has full scan. Flops are swapped to scan flops after the floorplan
+and stitched by location into eight chains: seven balanced chains in the
+``sym_clk`` domain and one in the ``ctl_clk`` domain, so no chain crosses a
+domain and no lock-up latch is needed. No chain ends on a synchronizer's first
+stage. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` is its last flop. In the
+RTL ``scan_out`` is tied low.
+
+Clock gates with a test enable from ``scan_en`` cover the tap banks, the
+configuration registers, the LMS updater and the stateful datapath registers.
+Each gate is enabled by the valid of its own stage or by its own write strobe,
+never by a port strobe, which would freeze symbols in flight.
+
+Size
+----
+
+Trial synthesis sets the tap count L between 4 and 8, to come nearest the
+planned 31,000 cells. The run records give the count per unit.
