@@ -76,13 +76,13 @@ Register map
 ------------
 
 Addresses count 32-bit registers. An address that is not listed reads 0 and
-ignores writes. Taps beyond L = 6 (addresses 0x16, 0x17, 0x26, 0x27, 0x36,
+ignores writes. Taps beyond L = 5 (addresses 0x15 to 0x17, 0x25 to 0x27, 0x35 to
 0x37) are not listed.
 
 ======= ============== ====== ======================================================== ============
 address name           access fields                                                   reset
 ======= ============== ====== ======================================================== ============
-0x00    ID             RO     31..16 0x5448, 15..8 version 0x01, 7..0 tap count L      0x54480106
+0x00    ID             RO     31..16 0x5448, 15..8 version 0x01, 7..0 tap count L      0x54480105
 0x01    CTRL           RW     0 TX_EN, 1 RX_EN, 2 LMS_EN                                0
 0x02    MODE           RW     1..0 QAM mode: 0 16-QAM, 1 64-QAM, 2 256-QAM             0
 0x03    BANK           RW     0 selected bank (0 A, 1 B). A write applies the bank     0

@@ -112,7 +112,7 @@ Precoder
 ~~~~~~~~
 
 The precoder removes the far end's residual intersymbol interference
-H(z) = 1 + H1 z^-1 + ... + HL z^-L before it happens. The tap count L is 6 and
+H(z) = 1 + H1 z^-1 + ... + HL z^-L before it happens. The tap count L is 5 and
 is a constant of the design. For each valid symbol V the precoded symbol is
 
     X[n] = bits 17..8 of (256 V[n] - H1 X[n-1] - H2 X[n-2] - ... - HL X[n-L])
@@ -147,7 +147,9 @@ selected when X[m] was produced, whatever cycle the product is formed in, so a
 switch takes effect exactly from one symbol on. The transmit symbol count of
 the first X produced with a bank different from the previous X's bank is kept
 in ``SWITCH_COUNT``. The count is the number of symbols sent since reset, so the
-first symbol after reset has count 0.
+first symbol after reset has count 0. After reset, X and X1 are 0 and count
+as produced with bank A, so a first symbol sent with bank B is a switch at
+count 0.
 
 A bank is in use while the select names it or while X or X1 was produced with
 it, because a product of that X is still to be formed. A register write to a

@@ -4,7 +4,7 @@ package thp_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // precoder taps, set from trial synthesis
-  localparam int TAP_COUNT = 6;
+  localparam int TAP_COUNT = 5;
 
   // number formats
   localparam int SYMBOL_WIDTH = 10;
