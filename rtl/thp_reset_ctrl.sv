@@ -25,13 +25,15 @@ module thp_reset_ctrl (
   );
 
   // hold confirmation into the symbol domain
-  // Reset to 1 by the symbol reset it gates, so the reset pin alone keeps the
-  // domain in reset once it has been entered.
+  // Set by the control reset, while hold_confirm itself is 1, so a symbol
+  // reset asserted during a control reset goes through at once. It is not
+  // reset by the symbol reset that it gates, which would close a loop
+  // through the two asynchronous clears.
   thp_sync #(
     .RESET_VALUE(1'b1)
   ) u_hold_confirm_sync (
     .clk(sym_clk),
-    .rst_n(sym_rst_n_int),
+    .rst_n(ctl_rst_n_int),
     .d(hold_confirm),
     .q(hold_confirm_sync)
   );
