@@ -1,0 +1,17 @@
+# Repair of the stitched netlist and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage scan_stitch
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+
+join_regions
+detailed_placement
+check_placement -verbose
+
+save_stage place
+write_def $build/place.def

@@ -1,0 +1,281 @@
+# Floorplan of thp_codec
+
+source [file join [file dirname [info script]] common.tcl]
+
+# outline
+set utilization 0.54
+set aspect 1.5
+set margin_x 10.08
+set margin_y 11.34
+set row_height 3.78
+set site_width 0.48
+
+# SRAM stack
+set back_to_back_gap 2.0
+set channel_rows 15
+set bank0_strip_rows 10
+set macro_halo 2.0
+set north_keepout 3.78
+set south_rows_least 20
+
+# The west strip carries the 285 read bits of the five banks to the traceback and the output, and
+# the north-south trunks beside them. Metal2 and Metal4 give about 2.5 vertical tracks a micron
+# after the router's adjustments, so the buses alone need some 120 um.
+set west_strip_width 160.0
+set bank_index_pattern {bank\D{0,3}(\d)}
+
+# Soft blockages over the middle rows of each channel and the lower rows of bank 0's strip keep
+# them free for the hold delay cells of the macro inputs.
+set channel_hold_rows 4
+set strip_hold_rows 3
+
+# Unit regions, the first pattern that matches a cell's name taking it. The stack region holds
+# only the banks' write, capture and address registers, so that the selection of the five read
+# words for the traceback sits in the west strip and no channel carries another channel's words.
+# Inclusive regions hold their units and let other cells in, but the legalizer keeps every cell
+# outside a group out of them, so later stages join glue and repair cells to the region in which
+# they stand (join_regions).
+set region_type INCLUSIVE
+set region_units {
+  stack   {u_survivor.g_bank* u_survivor.write_word* u_survivor.capture_word* u_survivor.bank_*}
+  north   {u_tx* u_mapper* u_precoder* u_tap_bank*}
+  receive {u_rx_front* u_branch* u_acs*}
+  west    {u_traceback* u_rx_output* u_survivor*}
+  south   {u_reg* u_lms*}
+}
+
+proc unit_region {name} {
+  dict for {region patterns} $::region_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $region }
+    }
+  }
+  return ""
+}
+
+read_physical
+read_libraries
+read_verilog $build/results/synth.v
+link_design thp_codec
+read_constraints $func_sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+
+# Cell area with every flop counted as its scan twin, and the area of each unit.
+set cell_area 0.0
+set macro_area 0.0
+set unit_area [dict create]
+set banks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[dict exists $scan_equivalents $master_name]} {
+    set master [$db findMaster [dict get $scan_equivalents $master_name]]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {$master_name eq $sram_master && [regexp $bank_index_pattern [$inst getName] -> index]} {
+      dict set banks $index $inst
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set region [unit_region [$inst getName]]
+  if {$region ne ""} {
+    set sum [expr {[dict exists $unit_area $region] ? [dict get $unit_area $region] : 0.0}]
+    dict set unit_area $region [expr {$sum + $area}]
+  }
+}
+if {[lsort [dict keys $banks]] ne {0 1 2 3 4}} {
+  error "expected five $sram_master banks numbered 0 to 4, found [dict keys $banks]"
+}
+
+# Die 1.5 times as wide as tall, and a core of the chosen utilization inside the margins.
+# The margins are whole sites and rows, so the rows and tracks start on the die's grid.
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
+set constant [expr {4 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [snap [expr {$aspect * $die_height}] $site_width]
+set core_width [expr {$die_width - 2 * $margin_x}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid of 0.48 um across and 0.42 um along the rows.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+
+# The regions and the stack tile the core. The stack column (keep-out, stack, bank 0's strip) has
+# a fixed height and sits under the north band. The north band takes the full width, the receive
+# column the east end from the stack to the east edge and from the south edge up, the south region
+# the rest below the stack, and the west strip the rest beside it.
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+set bank0_master [[dict get $banks 0] getMaster]
+set macro_width [um [$bank0_master getWidth]]
+set macro_height [um [$bank0_master getHeight]]
+set channel_height [expr {$channel_rows * $row_height}]
+set stack_height [expr {5 * $macro_height + 2 * $back_to_back_gap + 2 * $channel_height}]
+set stack_x [snap [expr {$core_lx + $west_strip_width}] $site_width]
+set stack_ux [expr {$stack_x + $macro_width}]
+set column_lx $stack_ux
+
+# The north band is sized so that it and the receive column come out equally full. The south region
+# and the west strip are then emptier, which leaves room for the trunks that pass them.
+set column_width [expr {$core_ux - $column_lx}]
+set north_area [dict get $unit_area north]
+set receive_area [dict get $unit_area receive]
+set north_height [expr {$north_area * $column_width * $core_height / ($receive_area * $core_width + $north_area * $column_width)}]
+set north_height [snap $north_height $row_height]
+set north_ly [expr {$core_uy - $north_height}]
+
+# SRAM stack, from the bottom: bank 0 R0, bank 1 MX, channel, bank 2 R0, bank 3 MX, channel, bank 4 R0.
+set stack_top [snap_down [expr {$north_ly - $north_keepout}] 0.005]
+set stack_bottom [expr {$stack_top - $stack_height}]
+set bank_y(0) $stack_bottom
+set bank_y(1) [expr {$bank_y(0) + $macro_height + $back_to_back_gap}]
+set bank_y(2) [expr {$bank_y(1) + $macro_height + $channel_height}]
+set bank_y(3) [expr {$bank_y(2) + $macro_height + $back_to_back_gap}]
+set bank_y(4) [expr {$bank_y(3) + $macro_height + $channel_height}]
+set bank_orient {0 R0 1 MX 2 R0 3 MX 4 R0}
+foreach index {0 1 2 3 4} {
+  set inst [dict get $banks $index]
+  $inst setOrient [dict get $bank_orient $index]
+  $inst setLocation [dbu $stack_x] [dbu $bank_y($index)]
+  $inst setPlacementStatus FIRM
+}
+set channel1 [list $stack_x [expr {$bank_y(1) + $macro_height}] $stack_ux $bank_y(2)]
+set channel2 [list $stack_x [expr {$bank_y(3) + $macro_height}] $stack_ux $bank_y(4)]
+set bank0_strip_ly [snap_down [expr {$stack_bottom - $bank0_strip_rows * $row_height - $macro_halo}] $row_height]
+set bank0_strip [list $stack_x $bank0_strip_ly $stack_ux $stack_bottom]
+set south_uy $bank0_strip_ly
+if {$south_uy < $core_ly + $south_rows_least * $row_height} {
+  error "the SRAM stack leaves [expr {$south_uy - $core_ly}] um for the south region under a north band of $north_height um"
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# hold rows in the channels
+foreach channel [list $channel1 $channel2] {
+  lassign $channel x1 y1 x2 y2
+  set middle [expr {($y1 + $y2) / 2}]
+  set half [expr {$channel_hold_rows * $row_height / 2}]
+  create_blockage -soft -region [list $x1 [expr {$middle - $half}] $x2 [expr {$middle + $half}]]
+}
+lassign $bank0_strip x1 y1 x2 y2
+create_blockage -soft -region [list $x1 $y1 $x2 [expr {$y1 + $strip_hold_rows * $row_height}]]
+
+# The keep-out over the stack joins the north band, and the west strip reaches the stack, so that
+# no row lies outside a region.
+set region_boxes [dict create \
+  north   [list [list $core_lx $north_ly $core_ux $core_uy] [list $stack_x $stack_top $stack_ux $north_ly]] \
+  receive [list [list $column_lx $core_ly $core_ux $north_ly]] \
+  south   [list [list $core_lx $core_ly $column_lx $south_uy]] \
+  west    [list [list $core_lx $south_uy $stack_x $north_ly]] \
+  stack   [list $channel1 $channel2 $bank0_strip]]
+
+dict for {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $region_type
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[unit_region [$inst getName]] eq $name} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "region %-8s %6d cells %10.0f um2 of cells in %10.0f um2, %.1f%% full" $name $members \
+    [dict get $unit_area $name] $box_area [expr {100 * [dict get $unit_area $name] / $box_area}]]
+}
+
+# The placer keeps cells of no region out of every region, and the regions fill the core, so the
+# top level's own cells join the region that most of their neighbours belong to. Wide nets (clock,
+# resets, scan enable) say nothing about a place and are left out.
+set glue_region south
+set joined [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 32} continue
+    foreach pin $pins {
+      set group [[$pin getInst] getGroup]
+      if {$group ne "NULL"} { dict incr votes [$group getName] }
+    }
+  }
+  set best $glue_region
+  set most 0
+  dict for {name count} $votes {
+    if {$count > $most} { set best $name; set most $count }
+  }
+  [$block findGroup $best] addInst $inst
+  dict incr joined $best
+}
+puts "top-level cells joined to regions: $joined"
+
+# Pins by edge and band. Payload in and symbols out use the north band, decoded payload the
+# height of the stack, equalized symbols the receive column, and the rest the south region.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names {tx_pld_*}] -region left:$north_ly-$core_uy
+set_io_pin_constraint -pin_names [port_names {rx_pld_*}] -region left:$stack_bottom-$stack_top
+set_io_pin_constraint -pin_names [port_names {tx_sym_*}] -region right:$north_ly-$core_uy
+set_io_pin_constraint -pin_names [port_names {rx_sym_*}] -region right:$core_ly-$north_ly
+set_io_pin_constraint -pin_names [port_names {reg_* scan_* sym_clk ctl_clk sym_rst_n ctl_rst_n}] \
+  -region bottom:$core_lx-$column_lx
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+set_routing_layers -signal $signal_layers
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2 with scan flops, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set region_area 0.0
+dict for {name boxes} $region_boxes {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+}
+set glue_area [expr {$core_width * $core_height - $region_area - 5 * $macro_width * $macro_height}]
+puts [format "floorplan: %.0f um2 of the core (%.1f%%) lie outside the regions and macros" \
+  $glue_area [expr {100 * $glue_area / ($core_width * $core_height)}]]
+puts [format "floorplan: north band %.2f um high, receive column %.2f um wide, south region %.2f um high, stack at x %.2f from y %.2f to %.2f" \
+  $north_height $column_width [expr {$south_uy - $core_ly}] $stack_x $stack_bottom $stack_top]
+
+save_stage floorplan
