@@ -1,0 +1,32 @@
+# Simulator runs of our own: every testbench run and the precoder unit test
+
+REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck openroad signoff verilator klayout
+SIM_BUILD ?= build/sim
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_FLAGS := -DFUNCTIONAL --threads 2 --seed 1
+
+.PHONY: bench-runs precoder-unit
+
+# One simulator run per plusargs entry of the design description; a run passes when its last
+# line is BENCH PASS.
+bench-runs:
+	@mkdir -p $(SIM_BUILD)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  poppy sim $(SIM_FLAGS) $(SIM_RTL) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(BENCH_FILES) \
+	    --top thp_codec_tb $$args +period_ns=7.518 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run (exit $$status, log $$log)"; failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+precoder-unit:
+	@mkdir -p $(SIM_BUILD)
+	poppy sim $(SIM_FLAGS) rtl/thp_pkg.sv rtl/thp_clock_gate.sv rtl/thp_tap_bank.sv rtl/thp_precoder.sv \
+	  tests/models/sg13g2_slgcp_1.v tb/thp_model_pkg.sv tests/unit/thp_precoder_unit_tb.sv \
+	  --top thp_precoder_unit_tb > $(SIM_BUILD)/precoder_unit.log 2>&1
+	@tail -n 1 $(SIM_BUILD)/precoder_unit.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
+	@echo "pass precoder unit test"
