@@ -1,0 +1,41 @@
+# thp_codec: RTL checks, the physical flow and sign-off
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+CONFIG := signoff/thp_codec.toml
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+-include tools/equiv.mk
+include tools/sim.mk
+include tools/scan.mk
+
+.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff
+
+# Everything that runs on each landing.
+ci: ci-signoff ci-flow equiv early
+
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing PDK: $(PDK_ROOT)/ihp-sg13g2"; exit 1; }
+
+# sign-off checks of the sources: lock, design description, testbench, mutants
+CI_CHECKS ?= lock,design,bench,mutants
+ci-signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+
+# constraints and taps on the placed design
+early: ci-flow
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# own simulations: every testbench run, and the precoder unit test
+sim: bench-runs
+unit: precoder-unit
+
+# full sign-off of the routed design
+signoff: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
