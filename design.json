@@ -66,7 +66,8 @@
       "+test=banks +seed=6",
       "+test=banks +seed=13",
       "+test=lms +seed=7",
-      "+test=noise +seed=8"
+      "+test=noise +seed=8",
+      "+test=scan +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -360,7 +360,10 @@ Resets
 ``sym_rst_n`` and ``ctl_rst_n`` are active low. Each clears its own domain
 only. Assertion is asynchronous, and release passes a two-stage synchronizer
 in the domain's own clock. ``scan_mode`` makes each reset synchronizer pass its
-reset pin straight through.
+reset pin straight through, and the symbol reset then skips the control
+side's hold, so in scan mode a reset acts at once, even with the clocks
+stopped, and the symbol registers load from the first edge after
+``sym_rst_n`` rises.
 
 The control side must stop acknowledging before the symbol registers that it
 reads are cleared, so the symbol domain's reset is asserted only once the

@@ -160,6 +160,7 @@ module thp_codec_tb;
   // symbol domain bookkeeping
   longint sym_edge;
   int     sym_high_edges;
+  int     sym_clock_hold;
   bit     sym_episode;
   bit     models_running;
   real    sym_deadline;
@@ -404,10 +405,16 @@ module thp_codec_tb;
   // ---------------------------------------------------------------------------
   // clocks
 
+  // A held clock stays low for whole periods, so later edges keep their times.
   task automatic run_sym_clock();
     forever begin
       #(period / 2.0);
-      sym_clk = ~sym_clk;
+      if (!sym_clk && sym_clock_hold > 0) begin
+        sym_clock_hold--;
+        #(period / 2.0);
+      end else begin
+        sym_clk = ~sym_clk;
+      end
     end
   endtask
 
@@ -890,12 +897,13 @@ module thp_codec_tb;
 
     sym_edge++;
 
-    // E is the third edge with sym_rst_n high
+    // E is the third edge with sym_rst_n high, or the first in scan mode,
+    // where the reset synchronizers pass the pin straight through
     if (sym_rst_n !== 1'b1) begin
       sym_high_edges = 0;
     end else if (sym_high_edges < 3) begin
       sym_high_edges++;
-      if (sym_high_edges == 3) start_after_reset();
+      if (sym_high_edges == ((scan_mode === 1'b1) ? 1 : 3)) start_after_reset();
     end
 
     // transmit word at the input register
@@ -1559,14 +1567,26 @@ module thp_codec_tb;
     real release_time;
     sym_rst_n = 1'b0;
     sym_resets_started++;
+    sym_high_edges = 0;
     sym_episode = 1;
     tx_reset_seen = 0;
     rx_reset_seen = 0;
-    if (ctl_rst_n === 1'b0) sym_deadline = $realtime + 3.0 * period + 0.5;
+    // scan mode takes the pin without the acknowledge hold
+    if (scan_mode === 1'b1) sym_deadline = $realtime + 0.5;
+    else if (ctl_rst_n === 1'b0) sym_deadline = $realtime + 3.0 * period + 0.5;
     else sym_deadline = $realtime + 4.0 * CTL_PERIOD + 3.0 * period + 0.5;
     release_time = clear_of_sym_edges($realtime + width);
     #(release_time - $realtime);
     sym_rst_n = 1'b1;
+  endtask
+
+  // sym_rst_n pulsed while sym_clk stands low, so that no edge falls inside the reset
+  task automatic pulse_sym_reset_clock_stopped(real width);
+    @(negedge sym_clk);
+    sym_clock_hold = int'($ceil((width + 2.0) / period)) + 2;
+    #(1.0);
+    pulse_sym_reset(width);
+    wait (sym_clock_hold == 0);
   endtask
 
   task automatic pulse_ctl_reset(real width);
@@ -2318,6 +2338,56 @@ module thp_codec_tb;
     read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
   endtask
 
+  // Scan mode with scan_en low, where each reset synchronizer passes its pin straight through
+  task automatic test_scan();
+    @(negedge sym_clk);
+    scan_mode = 1'b1;
+    sym_wait(4);
+
+    // symbol reset with the clock running, then block timing from the bypassed release
+    #(period * 0.37);
+    pulse_sym_reset(SYM_RESET_LOW);
+    wait_symbol_domain();
+    program_bank(1, 80);
+    write_register(ADDR_BANK, 32'd1);
+    write_register(ADDR_MODE, 32'd1);
+    write_register(ADDR_CTRL, 32'd3);
+    far_setup(1, 80);
+    sym_wait(140);
+    set_rx(SOURCE_FAR_END, PATTERN_FULL, -1);
+    receive_enable_in_traffic(2, random_range(0, BLOCK_LENGTH - 1));
+
+    // symbol reset with sym_clk stopped while decoded words stream out
+    // Only a reset with no sym_clk edge inside can leave a register that lost its reset at a
+    // stale value, and only scan mode, with the synchronizers bypassed, allows such a reset.
+    sym_wait(100);
+    if (rx_pld_valid !== 1'b1) bench_fail("no decoded words streaming at the stopped-clock reset");
+    pulse_sym_reset_clock_stopped(SYM_RESET_LOW);
+    wait_symbol_domain();
+    set_rx(SOURCE_FAR_END, PATTERN_OFF, 0);
+    sym_wait(RX_PIPE + 20);
+
+    // noisy traffic right after it
+    bring_up(2, 96, 1'b1, 7);
+    channel_from_plan(1, 0);
+    channel_noise = 40;
+    payload_compare = 0;
+    statistics_restart();
+    loopback_run(PATTERN_FULL, 800);
+    note($sformatf("noisy traffic after the reset: %0d of %0d decoded words differ from the sent ones",
+                   payload_mismatches, rx_out_count));
+    channel_noise = 0;
+    payload_compare = 1;
+
+    // block timing after the stopped-clock release
+    write_register(ADDR_CTRL, 32'd3);
+    far_setup(2, 96);
+    set_rx(SOURCE_FAR_END, PATTERN_FULL, -1);
+    receive_enable_in_traffic(2, random_range(0, BLOCK_LENGTH - 1));
+    set_rx(SOURCE_FAR_END, PATTERN_OFF, 0);
+    sym_wait(RX_PIPE + 10);
+  endtask
+
   // ---------------------------------------------------------------------------
   // main
 
@@ -2342,6 +2412,7 @@ module thp_codec_tb;
     ctl_reset_count = 0;
     sym_edge = 0;
     sym_high_edges = 0;
+    sym_clock_hold = 0;
     sym_episode = 1;
     models_running = 0;
     sym_deadline = 3.0 * period + 0.5;
@@ -2531,6 +2602,7 @@ module thp_codec_tb;
       "banks": test_banks();
       "lms": test_lms();
       "noise": test_noise();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
