@@ -28,10 +28,57 @@ proc routing_adjustments {} {
 
 file mkdir $build/reports
 
-proc read_libraries {} {
-  global platform sram_dir sram_master
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+# Runs a global route and returns its overflow over the adjusted capacity: gcell edges and tracks.
+# The congestion report is written only where the route overflows, so an old one is removed first.
+proc route_globally {report args} {
+  file delete -force $report
+  utl::teeStringBegin
+  global_route -congestion_report_file $report {*}$args
+  set log [utl::teeStringEnd]
+  set edges 0
+  set tracks 0
+  if {[file exists $report]} {
+    set listing [open $report]
+    foreach line [split [read $listing] "\n"] {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+        incr edges
+        incr tracks [expr {$usage - $capacity}]
+      }
+    }
+    close $listing
+  }
+  if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $log -> logged_edges logged_tracks]} {
+    set edges [expr {max($edges, $logged_edges)}]
+    set tracks [expr {max($tracks, $logged_tracks)}]
+  }
+  list $edges $tracks
+}
+
+# Timing views by corner: slow 1.08 V 125 C, fast 1.32 V -40 C (the SRAM's fast view is at -55 C).
+set corner_libraries [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# One corner, or "both" for repair, which then sees setup and hold at each.
+proc read_libraries {{corner slow}} {
+  global corner_libraries
+  if {$corner eq "both"} {
+    define_corners slow fast
+    dict for {name files} $corner_libraries {
+      foreach file $files { read_liberty -corner $name $file }
+    }
+  } else {
+    foreach file [dict get $corner_libraries $corner] { read_liberty $file }
+  }
+}
+
+# Cells that no repair, tree or legalization may add: latches, tri-state drivers, clock gates,
+# fill and the flops that have no scan twin.
+proc bar_cells {} {
+  set_dont_use {
+    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1
+  }
 }
 
 proc read_physical {} {
@@ -42,9 +89,9 @@ proc read_physical {} {
 }
 
 # Reads a stage's checkpoint with its timing views and wire values.
-proc open_stage {stage} {
+proc open_stage {stage {corner slow}} {
   global build platform signal_layers
-  read_libraries
+  read_libraries $corner
   read_db $build/$stage.odb
   source $platform/setRC.tcl
   set_routing_layers -signal $signal_layers
@@ -52,9 +99,9 @@ proc open_stage {stage} {
 
 # Reads constraints and stops on any name that matches nothing, since such a line
 # silently drops its constraint.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   utl::teeStringBegin
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $file} message]
   set log [utl::teeStringEnd]
   if {$failed} {
     error "$file: $message"
@@ -65,14 +112,70 @@ proc read_constraints {file} {
   }
 }
 
+# Repair after the tree: both modes at both corners in one session, four scenes, so that hold is
+# mended on the shift paths too (the scan ports are cut in the functional mode). The functional
+# mode leaves scan_en free, as placement did, so that its buffer tree stays timed.
+proc open_scenes {stage} {
+  global build platform signal_layers corner_libraries func_sdc shift_sdc
+  dict for {corner files} $corner_libraries {
+    foreach file $files { read_liberty $file }
+  }
+  read_db $build/$stage.odb
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers
+  set ::clock_tree_built 1
+  read_constraints $func_sdc func
+  read_constraints $shift_sdc shift
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set libraries {}
+      foreach file [dict get $corner_libraries $corner] {
+        lappend libraries [file rootname [file tail $file]]
+      }
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
+  }
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Clock arrival at an instance pin, latest edge of the corners loaded.
+proc pin_clock_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# Clock pins of the registers that read or write an SRAM directly (its channel registers).
+proc channel_registers {macro} {
+  set clock_pin [$macro findITerm A_CLK]
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$iterm eq $clock_pin || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set register_clock [[$other getInst] findITerm CLK]
+      if {$register_clock ne "NULL" && [$other getInst] ne $macro} { lappend registers $register_clock }
+    }
+  }
+  lsort -unique $registers
+}
+
+proc average_clock_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [pin_clock_arrival $iterm]}] }
+  expr {$sum / max(1, [llength $iterms])}
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb
 }
 
-# The legalizer keeps cells that belong to no group out of every region, and the regions fill the
-# core, so repair buffers, tie cells and clock buffers join the region in which they stand, or the
-# nearest one where they stand over a macro, before each legalization.
+# The legalizer keeps cells that belong to no group out of every region, so the cells that the
+# layout tools add join the region in which they stand, or the nearest one where they stand over a
+# macro, before each legalization. One that stands in the hold rows, which lie outside every
+# region, stays out of all of them. The tree builder puts its buffers into a group of its own
+# choosing, which can lie far from where it placed them, so added cells are sorted afresh each
+# time. Cells of the netlist (names from the units, or the top level's _N_) keep their groups.
 proc join_regions {} {
   set block [ord::get_db_block]
   set areas {}
@@ -82,28 +185,52 @@ proc join_regions {} {
       lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
-  set joined 0
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set changed 0
+  set free 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set group [$inst getGroup]
+    set added [expr {![regexp {^(u_|_\d+_$)} [$inst getName]]}]
+    if {$group ne "NULL" && !$added} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set least inf
     foreach area $areas {
-      lassign $area x1 y1 x2 y2 group
+      lassign $area x1 y1 x2 y2 region_group
       set dx [expr {max($x1 - $x, 0, $x - $x2)}]
       set dy [expr {max($y1 - $y, 0, $y - $y2)}]
       set distance [expr {hypot($dx, $dy)}]
       if {$distance < $least} {
         set least $distance
-        set nearest $group
+        set nearest $region_group
       }
+    }
+    if {$least > 0} {
+      foreach row $rows {
+        lassign $row x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          set nearest ""
+          break
+        }
+      }
+    }
+    if {$nearest eq $group || ($nearest eq "" && $group eq "NULL")} continue
+    if {$group ne "NULL"} {
+      $group removeInst $inst
     }
     if {$nearest ne ""} {
       $nearest addInst $inst
-      incr joined
+      incr changed
+    } else {
+      incr free
     }
   }
-  puts "join_regions: $joined cells joined a region"
+  puts "join_regions: $changed added cells joined a region, $free stay in the hold rows"
 }

@@ -12,16 +12,26 @@ set site_width 0.48
 
 # SRAM stack
 set back_to_back_gap 2.0
-set channel_rows 15
+set channel_rows 20
 set bank0_strip_rows 10
-set macro_halo 2.0
+# Rows keep 2.5 um from the macros. The SRAM's n-well reaches 0.225 um past its pin edge, and a
+# flipped row puts its cells' n-well 0.39 um below the row, so a 2 um halo left 1.685 um of p-well
+# between them against the 1.8 um of rule NW.b1.
+set macro_halo 2.5
 set north_keepout 3.78
 set south_rows_least 20
 
 # The west strip carries the 285 read bits of the five banks to the traceback and the output, and
 # the north-south trunks beside them. Metal2 and Metal4 give about 2.5 vertical tracks a micron
-# after the router's adjustments, so the buses alone need some 120 um.
-set west_strip_width 160.0
+# after the router's adjustments, so the buses alone need some 120 um, and the turns at the
+# channels' west ends take the rest.
+set west_strip_width 220.0
+
+# The stack's west edge lies on the global router's grid (7.2 um, 15 tracks), so that the column of
+# gcells beside it keeps every vertical track.
+set gcell_pitch 7.2
+set west_lane_width 55.0
+set east_lane_width 15.0
 set bank_index_pattern {bank\D{0,3}(\d)}
 
 # Soft blockages over the middle rows of each channel and the lower rows of bank 0's strip keep
@@ -132,7 +142,7 @@ set macro_width [um [$bank0_master getWidth]]
 set macro_height [um [$bank0_master getHeight]]
 set channel_height [expr {$channel_rows * $row_height}]
 set stack_height [expr {5 * $macro_height + 2 * $back_to_back_gap + 2 * $channel_height}]
-set stack_x [snap [expr {$core_lx + $west_strip_width}] $site_width]
+set stack_x [snap [expr {$core_lx + $west_strip_width}] $gcell_pitch]
 set stack_ux [expr {$stack_x + $macro_width}]
 set column_lx $stack_ux
 
@@ -171,24 +181,68 @@ if {$south_uy < $core_ly + $south_rows_least * $row_height} {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# hold rows in the channels
+# The read words of all five banks leave the stack at its west end and turn north or south to
+# the traceback and the output, and the write data fan out at its east end. Lanes without rows
+# along both ends keep logic off the corners, so that the turns spread out, and hold no rails, so
+# that no rail-to-strap vias take their tracks.
+set lanes [list \
+  [list [expr {$stack_x - $west_lane_width}] $stack_bottom $stack_x $stack_top] \
+  [list $stack_ux $stack_bottom [expr {$stack_ux + $east_lane_width}] $stack_top]]
+foreach lane $lanes {
+  lassign $lane lane_lx lane_ly lane_ux lane_uy
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMax]] <= $lane_ly || [um [$box yMin]] >= $lane_uy} continue
+    if {[um [$box xMax]] <= $lane_lx || [um [$box xMin]] >= $lane_ux} continue
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set origin_y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_lx [$box xMin]
+    set row_ux [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {int(([dbu $lane_lx] - $row_lx) / $pitch)}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_lx $origin_y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_start [expr {$row_lx + int(ceil(double([dbu $lane_ux] - $row_lx) / $pitch)) * $pitch}]
+    set east_sites [expr {($row_ux - $east_start) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $origin_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
+# Hold rows in the middle of each channel and at the bottom of bank 0's strip stay outside every
+# region. The hold cells of the macro inputs go there, and so can any cell that the layout tools
+# add before it joins a region, since the repair finds no room for cells of no region inside the
+# regions. Soft blockages keep the placer's own cells out of them.
+set stack_boxes {}
+set hold_bands {}
 foreach channel [list $channel1 $channel2] {
   lassign $channel x1 y1 x2 y2
-  set middle [expr {($y1 + $y2) / 2}]
-  set half [expr {$channel_hold_rows * $row_height / 2}]
-  create_blockage -soft -region [list $x1 [expr {$middle - $half}] $x2 [expr {$middle + $half}]]
+  set band_ly [snap_down [expr {($y1 + $y2) / 2 - $channel_hold_rows * $row_height / 2}] $row_height]
+  set band_uy [expr {$band_ly + $channel_hold_rows * $row_height}]
+  lappend hold_bands [list $x1 $band_ly $x2 $band_uy]
+  lappend stack_boxes [list $x1 $y1 $x2 $band_ly] [list $x1 $band_uy $x2 $y2]
 }
 lassign $bank0_strip x1 y1 x2 y2
-create_blockage -soft -region [list $x1 $y1 $x2 [expr {$y1 + $strip_hold_rows * $row_height}]]
+set band_uy [expr {$y1 + $strip_hold_rows * $row_height}]
+lappend hold_bands [list $x1 $y1 $x2 $band_uy]
+lappend stack_boxes [list $x1 $band_uy $x2 $y2]
+foreach band $hold_bands {
+  create_blockage -soft -region $band
+}
 
 # The keep-out over the stack joins the north band, and the west strip reaches the stack, so that
-# no row lies outside a region.
+# no row but the hold rows lies outside a region.
 set region_boxes [dict create \
   north   [list [list $core_lx $north_ly $core_ux $core_uy] [list $stack_x $stack_top $stack_ux $north_ly]] \
   receive [list [list $column_lx $core_ly $core_ux $north_ly]] \
   south   [list [list $core_lx $core_ly $column_lx $south_uy]] \
   west    [list [list $core_lx $south_uy $stack_x $north_ly]] \
-  stack   [list $channel1 $channel2 $bank0_strip]]
+  stack   $stack_boxes]
 
 dict for {name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $name]
@@ -214,6 +268,11 @@ dict for {name boxes} $region_boxes {
   puts [format "region %-8s %6d cells %10.0f um2 of cells in %10.0f um2, %.1f%% full" $name $members \
     [dict get $unit_area $name] $box_area [expr {100 * [dict get $unit_area $name] / $box_area}]]
 }
+
+# A buffer at every port that switches, added here so that the buffers take part in placement.
+# The port buffering leaves out inputs under case analysis, so scan_mode gets its buffer by hand.
+buffer_ports
+insert_buffer -buffer_cell sg13g2_buf_2 -net scan_mode -buffer_name port_buffer -net_name port_buffer
 
 # The placer keeps cells of no region out of every region, and the regions fill the core, so the
 # top level's own cells join the region that most of their neighbours belong to. Wide nets (clock,
@@ -242,6 +301,48 @@ foreach inst [$block getInsts] {
   dict incr joined $best
 }
 puts "top-level cells joined to regions: $joined"
+
+# The register file reads back both tap banks, 200 bits from the north band. Its multiplexer
+# gates join the region of the registers that they read, so that only the selected word runs
+# south through the west strip. A gate moves when every narrow input comes from one other region;
+# wide nets (the selects) have no say. The pass repeats until the tree is taken in.
+set selector_patterns {u_reg_file*}
+set narrow_fanout 4
+set moves [dict create]
+for {set pass 0} {$pass < 32} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} continue
+    set selector 0
+    foreach pattern $selector_patterns {
+      if {[string match $pattern [$inst getName]]} { set selector 1 }
+    }
+    if {!$selector} continue
+    set home [$inst getGroup]
+    if {$home eq "NULL"} continue
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > $narrow_fanout + 1} continue
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set group [[$pin getInst] getGroup]
+          lappend sources [expr {$group eq "NULL" ? "" : [$group getName]}]
+        }
+      }
+    }
+    set sources [lsort -unique $sources]
+    if {[llength $sources] == 1 && [lindex $sources 0] ni [list "" [$home getName]]} {
+      $home removeInst $inst
+      [$block findGroup [lindex $sources 0]] addInst $inst
+      dict incr moves [lindex $sources 0]
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+puts "read-back gates joined the registers that they read: $moves"
 
 # Pins by edge and band. Payload in and symbols out use the north band, decoded payload the
 # height of the stack, equalized symbols the receive column, and the rest the south region.

@@ -14,6 +14,8 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 SYNTH_NETLIST := $(FLOW_BUILD)/results/synth.v
 PLACED_DEF := $(FLOW_BUILD)/place.def
+FINAL_DEF := $(FLOW_BUILD)/results/final.def
+FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FLOOR_CHECK := scripts/check_floorplan.tcl
 
 # $(call run_stage,NAME,INPUTS,OUTPUT,COMMAND). A stage runs again only when the hash of its input
@@ -27,16 +29,17 @@ define run_stage
 	else \
 	  rm -f $(FLOW_BUILD)/$(1).sha256; \
 	  echo "$(1): running, log in $(FLOW_LOGS)/$(1).log"; \
-	  if $(4); then echo $$sum > $(FLOW_BUILD)/$(1).sha256; \
+	  start=$$(date +%s); \
+	  if $(4); then echo $$sum > $(FLOW_BUILD)/$(1).sha256; echo $$(( $$(date +%s) - start )) > $(FLOW_BUILD)/$(1).seconds; \
 	  else tail -n 25 $(FLOW_LOGS)/$(1).log; echo "$(1): failed"; exit 1; fi; \
 	fi
 endef
 
-# $(call timing_stage,CHECKPOINT,MODE)
-timing_stage = TIMING_STAGE=$(1) TIMING_MODE=$(2) $(call layout,flow/timing.tcl,$(FLOW_LOGS)/timing_$(1)_$(2).log)
+# $(call timing_stage,CHECKPOINT,MODE,CORNER)
+timing_stage = TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) $(call layout,flow/timing.tcl,$(FLOW_LOGS)/timing_$(1)_$(2)_$(3).log)
 
-.PHONY: synth floorplan scan_swap power global_place scan_stitch detail_place place ci-flow
-.PHONY: flow-timing flow-picture flow-check flow-record
+.PHONY: synth floorplan scan_swap power global_place scan_stitch detail_place place cts route final gds ci-flow
+.PHONY: flow-timing flow-picture flow-routed-pictures flow-check flow-record
 
 synth:
 	@mkdir -p $(FLOW_BUILD)/results
@@ -64,31 +67,72 @@ detail_place: scan_stitch
 place: detail_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-check flow-picture flow-record CHECKPOINT=place
 
-# Reports on a checkpoint: timing in both modes, then the floorplan and scan targets.
+# After placement: clock trees and repair at both corners, global and detailed route, the final
+# database and netlist, and the GDS.
+cts: place
+	$(call run_stage,cts,$(PLACED_DEF) $(FUNC_SDC) flow/cts.tcl $(FLOW_COMMON),$(FLOW_BUILD)/cts.odb,$(call layout,flow/cts.tcl,$(FLOW_LOGS)/cts.log))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-record CHECKPOINT=cts
+
+route: cts
+	$(call run_stage,route,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/route.def,$(call layout,flow/route.tcl,$(FLOW_LOGS)/route.log))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-record CHECKPOINT=route
+
+final: route
+	$(call run_stage,final,$(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON),$(FINAL_DEF),$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-check flow-routed-pictures flow-record CHECKPOINT=final
+
+GDS_INPUTS := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+comma := ,
+empty :=
+space := $(empty) $(empty)
+GDS_ARGUMENTS := -rd design=$(FINAL_DEF) -rd out=$(FINAL_GDS) -rd top=thp_codec \
+  -rd tech=$(word 1,$(GDS_INPUTS)) -rd layer_map=$(word 2,$(GDS_INPUTS)) \
+  -rd lefs=$(subst $(space),$(comma),$(wordlist 3,5,$(GDS_INPUTS))) \
+  -rd cells=$(subst $(space),$(comma),$(wordlist 6,7,$(GDS_INPUTS)))
+gds: final
+	$(call run_stage,gds,$(FINAL_DEF) flow/gds.py $(GDS_INPUTS),$(FINAL_GDS),$(call stream,flow/gds.py,$(GDS_ARGUMENTS),$(FLOW_LOGS)/gds.log))
+	@grep -h '^gds:' $(FLOW_LOGS)/gds.log
+
+# Reports on a checkpoint: timing in both modes at the slow corner (the shift run also fails on an
+# endpoint that neither mode constrains) and at the fast corner, one session each.
 CHECKPOINT ?= place
 FLOOR_CHECK_DESIGN ?= $(FLOW_BUILD)/$(CHECKPOINT).odb
+TIMING_INPUTS = $(FLOW_BUILD)/$(CHECKPOINT).odb flow/timing.tcl $(FLOW_COMMON)
 flow-timing:
-	$(call run_stage,timing_$(CHECKPOINT)_func,$(FLOW_BUILD)/$(CHECKPOINT).odb $(FUNC_SDC) flow/timing.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/$(CHECKPOINT)_func.summary.txt,$(call timing_stage,$(CHECKPOINT),func))
-	$(call run_stage,timing_$(CHECKPOINT)_shift,$(FLOW_BUILD)/$(CHECKPOINT).odb $(FLOW_REPORTS)/$(CHECKPOINT)_func.endpoints.txt $(SHIFT_SDC) flow/timing.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/$(CHECKPOINT)_shift.summary.txt,$(call timing_stage,$(CHECKPOINT),shift))
+	$(call run_stage,timing_$(CHECKPOINT)_func,$(TIMING_INPUTS) $(FUNC_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_func.summary.txt,$(call timing_stage,$(CHECKPOINT),func,slow))
+	$(call run_stage,timing_$(CHECKPOINT)_shift,$(TIMING_INPUTS) $(FLOW_REPORTS)/$(CHECKPOINT)_func.endpoints.txt $(SHIFT_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_shift.summary.txt,$(call timing_stage,$(CHECKPOINT),shift,slow))
+	$(call run_stage,timing_$(CHECKPOINT)_func_fast,$(TIMING_INPUTS) $(FUNC_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_func_fast.summary.txt,$(call timing_stage,$(CHECKPOINT),func,fast))
+	$(call run_stage,timing_$(CHECKPOINT)_shift_fast,$(TIMING_INPUTS) $(SHIFT_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_shift_fast.summary.txt,$(call timing_stage,$(CHECKPOINT),shift,fast))
 
 flow-check:
 	$(call run_stage,check_$(CHECKPOINT),$(FLOOR_CHECK_DESIGN) $(FLOOR_CHECK),$(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt,CHECK_DESIGN=$(FLOOR_CHECK_DESIGN) $(call layout,$(FLOOR_CHECK),$(FLOW_LOGS)/check_$(CHECKPOINT).log) && grep -E '^(ok|MISS) |misses' $(FLOW_LOGS)/check_$(CHECKPOINT).log > $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt)
 
 flow-picture:
-	$(call run_stage,picture,$(PLACED_DEF) flow/image.tcl,$(FLOW_REPORTS)/thp_codec_placed.png,$(call picture,flow/image.tcl,$(FLOW_LOGS)/picture.log))
+	$(call run_stage,picture,$(PLACED_DEF) flow/image.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/thp_codec_placed.png,IMAGE_STAGE=place $(call picture,flow/image.tcl,$(FLOW_LOGS)/picture.log))
+
+flow-routed-pictures:
+	$(call run_stage,routed_picture,$(FINAL_DEF) flow/image.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/thp_codec_congestion.png,IMAGE_STAGE=final $(call picture,flow/image.tcl,$(FLOW_LOGS)/routed_picture.log))
 
 # One block of figures a run, appended for the run records unless it repeats the last one.
 flow-record:
-	@{ grep -h '^floorplan:' $(FLOW_LOGS)/floorplan.log; \
-	  echo "synthesis: $$(head -n 4 $(FLOW_REPORTS)/synth_results.txt | tail -n 3 | paste -sd ' ')"; \
-	  grep -h 'Final overflow' $(FLOW_LOGS)/global_place.log | sed 's/^.*Final/global placement: final/'; \
-	  cat $(FLOW_REPORTS)/$(CHECKPOINT)_func.summary.txt $(FLOW_REPORTS)/$(CHECKPOINT)_shift.summary.txt; \
-	  tail -n 1 $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt; } > $(FLOW_BUILD)/record.new
-	@if ! cmp -s $(FLOW_BUILD)/record.new $(FLOW_BUILD)/record.last; then \
+	@{ if [ $(CHECKPOINT) = place ]; then \
+	    grep -h '^floorplan:' $(FLOW_LOGS)/floorplan.log; \
+	    echo "synthesis: $$(head -n 4 $(FLOW_REPORTS)/synth_results.txt | tail -n 3 | paste -sd ' ')"; \
+	    grep -h 'Final overflow' $(FLOW_LOGS)/global_place.log | sed 's/^.*Final/global placement: final/'; \
+	  else \
+	    grep -h -E '^(global route|final:)' $(FLOW_LOGS)/$(CHECKPOINT).log; \
+	    echo "stage run time: $$(cat $(FLOW_BUILD)/$(CHECKPOINT).seconds) s"; \
+	  fi; \
+	  for summary in func shift func_fast shift_fast; do cat $(FLOW_REPORTS)/$(CHECKPOINT)_$$summary.summary.txt; done; \
+	  if [ -f $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt ]; then tail -n 1 $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt; fi; \
+	} > $(FLOW_BUILD)/record.new
+	@if ! cmp -s $(FLOW_BUILD)/record.new $(FLOW_BUILD)/record_$(CHECKPOINT).last; then \
 	  { echo "== $$(date -u '+%Y-%m-%d %H:%M') $(CHECKPOINT)"; cat $(FLOW_BUILD)/record.new; } >> $(FLOW_BUILD)/runs.txt; \
 	fi; \
-	mv $(FLOW_BUILD)/record.new $(FLOW_BUILD)/record.last
-	@cat $(FLOW_BUILD)/record.last
+	mv $(FLOW_BUILD)/record.new $(FLOW_BUILD)/record_$(CHECKPOINT).last
+	@cat $(FLOW_BUILD)/record_$(CHECKPOINT).last
 
 # CI: the flow through placement, then the checks on the placed design. It fails on an SDC line that
 # matches nothing (every stage that reads one), an endpoint that no mode constrains (timing), an

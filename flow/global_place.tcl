@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 set placement_density 0.70
 set capture_gap 2.5
+set spread_cells {u_traceback* u_rx_output* u_survivor._*}
+set spread_sites 4
+set write_entry_buffer sg13g2_buf_2
+set write_entry_inset 6.0
 
 open_stage power
 read_constraints $func_sdc
@@ -12,6 +16,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The flow leaves scan_en free, so that repair buffers it and sees the shift paths.
 unset_case_analysis [get_ports scan_en]
+
+# The traceback and the output select among the read words of all five banks, which turn north or
+# south at the west end of the stack. Spacing their cells out spreads those turns over the strip.
+set_placement_padding -instances [get_cells $spread_cells] -left $spread_sites -right $spread_sites
 
 # The regions fill the core, and the placer would put cells of its own buffering outside every
 # region, so it leaves the netlist alone. Repair follows once the chains are stitched.
@@ -51,6 +59,56 @@ foreach macro [$block getInsts] {
   }
 }
 puts "global placement: $moved capture registers moved to their SRAM pins"
+
+# Write registers go to the data pins that they drive, so that the write data enter each channel
+# at its east end and run only as far as their bits, which leaves the west end of the channel to
+# the read words.
+set moved 0
+set write_registers {}
+foreach flop [$block getInsts] {
+  if {[$flop findITerm SCD] eq "NULL"} continue
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach load [$net getITerms] {
+    set macro [$load getInst]
+    if {[[$macro getMaster] getName] eq $sram_master && [string match A_DIN* [[$load getMTerm] getName]]} {
+      lappend pins $load
+    }
+  }
+  if {![llength $pins]} continue
+  set x 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+  }
+  set x [expr {$x / [llength $pins]}]
+  set pin [lindex $pins 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [[$pin getInst] getBBox]
+  move_near $flop $x $box [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
+  lappend write_registers $flop
+  incr moved
+}
+puts "global placement: $moved write registers moved to their SRAM pins"
+
+# The three copies of a write bit share one net from add-compare-select, which the router would
+# join by a trunk round the nearer end of the stack. A buffer in front of each copy at the east
+# end of its channel makes the fan-out happen there.
+set stack_east 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] eq $sram_master} {
+    set stack_east [expr {max($stack_east, [[$macro getBBox] xMax])}]
+  }
+}
+set entry_x [expr {double($stack_east) / $dbu - $write_entry_inset}]
+foreach flop $write_registers {
+  set y [lindex [$flop getLocation] 1]
+  insert_buffer -buffer_cell $write_entry_buffer -load_pins [list "[$flop getName]/D"] \
+    -location [list $entry_x [expr {double($y) / $dbu}]] -buffer_name write_entry -net_name write_entry
+}
+puts "global placement: [llength $write_registers] write entry buffers at x $entry_x um"
+
 join_regions
 
 estimate_parasitics -placement

@@ -1,16 +1,35 @@
-# Layout picture of the placed design, from its DEF
+# Layout pictures from a DEF: the placed design, or the routed one with its congestion map
 
-set platform $::env(PLATFORM_DIR)
-set sram_dir $::env(SRAM_DIR)
-set build $::env(FLOW_BUILD)
+source [file join [file dirname [info script]] common.tcl]
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_def $build/place.def
+set stage $::env(IMAGE_STAGE)
+set width 600
 
-save_image -width 600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Regions true} \
-  $build/reports/thp_codec_placed.png
+read_physical
+if {$stage eq "place"} {
+  read_def $build/place.def
+  save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions true} \
+    $build/reports/thp_codec_placed.png
+} else {
+  read_def $build/results/final.def
+  save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $build/reports/thp_codec_routed.png
+
+  # The congestion map comes from a global route of the routed design's placement, with the
+  # adjustments that the flow routed it with.
+  set_routing_layers -signal $signal_layers
+  routing_adjustments
+  global_route -allow_congestion
+  save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Heat Maps/Routing Congestion} true} \
+    $build/reports/thp_codec_congestion.png
+}

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set chain_clocks {sym_clk sym_clk sym_clk sym_clk sym_clk sym_clk sym_clk ctl_clk}
 set scan_in_port scan_in
 set scan_out_port scan_out
+set port_buffer_cell sg13g2_buf_2
 
 # A chain must not end on a synchronizer, whose first stage would then drive the scan output.
 set synchronizer_pattern {*sync*}
@@ -45,6 +46,25 @@ proc output_net {inst} {
     $q connect $net
   }
   return $net
+}
+
+# Every port that switches gets a buffer. The chains reach their ports only here, after the port
+# buffering, so a buffer is put between each scan port and its chain, at the port. Returns the net
+# that the buffer drives.
+proc port_buffer {port net name {driven ""}} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] $name]
+  if {$driven eq ""} {
+    set driven [odb::dbNet_create $::block ${name}_net]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer getFirstOutput] connect $driven
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $driven
 }
 
 # scan flops by domain
@@ -98,6 +118,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     set net [odb::dbNet_create $block "$scan_in_port\[$index\]"]
     $scan_in connect $net
   }
+  set net [port_buffer $scan_in $net scan_in_buffer_$index]
   foreach flop $chain {
     set data [$flop findITerm SCD]
     if {[$data getNet] ne "NULL"} { $data disconnect }
@@ -119,8 +140,13 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $scan_out connect $port_net
+  port_buffer $scan_out $net scan_out_buffer_$index $port_net
   puts [format "scan chain %d: %-8s %5d flops, last %s" $index $clock [llength $chain] [[lindex $chain end] getName]]
 }
+
+# The port buffers join the supply nets by the grid's connection rules.
+global_connect
 
 save_stage scan_stitch

@@ -8,7 +8,7 @@ set region_utilization_limit 0.70
 set macro_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set bank_index_pattern {bank\D{0,3}(\d)}
 set bank_orientations {R0 MX R0 MX R0}
-set stack_west {160.0 180.0}
+set stack_west {220.0 240.0}
 set back_to_back_gap 2.0
 set macro_keepout 1.9
 set channel_rows_least 8
@@ -63,11 +63,16 @@ proc overlap {a b} {
 }
 proc box_of {shape} { list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] }
 
-# Instances, macros and cells.
+# Instances: macros, and cells other than fill.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    lappend cells $inst
+  }
 }
 
 # --- macros: five banks, stacked bottom up as R0 MX R0 MX R0, on grid, inside the core, apart

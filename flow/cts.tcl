@@ -1,0 +1,107 @@
+# Clock trees, then repair of setup and hold at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+# tree settings
+set leaf_fanout 8
+set tree_skew 0.2
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The SRAMs are clocked ahead of their channel registers, which eases hold at the macro inputs
+# and gives the read path time.
+set sram_advance 0.5
+
+# repair settings
+set setup_margin 0.1
+set hold_margin 0.1
+
+open_stage place both
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+bar_cells
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# The tree builder balances through the clock gates, and the leaves keep to Liberty's fanout
+# limit of 8. Without a skew bound it would skew registers on purpose, which moves the port
+# registers away from the mean arrival that the port budgets count from. Only the root net gets
+# the wide-spaced rule, since the tree's nets cross the crowded corners of the stack.
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew $tree_skew -buf_list $tree_buffers \
+  -apply_ndr root_only
+
+# The rows all belong to regions, so the tree's buffers join the region in which they stand
+# before legalization.
+join_regions
+detailed_placement
+
+# Port budgets follow the tree.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Each SRAM clock pin moves up its tree to the net whose arrival comes closest to the mean
+# arrival at its channel registers less the advance. Nets that already drive the fanout limit
+# are passed over.
+set report [open $build/reports/cts_sram_clock.txt w]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} continue
+  set clock_pin [$macro findITerm A_CLK]
+  set registers [channel_registers $macro]
+  set mean [average_clock_arrival $registers]
+  set target [expr {$mean - $sram_advance}]
+
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error [expr {abs([pin_clock_arrival $clock_pin] - $target)}]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set error [expr {abs([pin_clock_arrival [[$driver getInst] findITerm A]] - $target)}]
+    if {$loads < $leaf_fanout && $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set old [[$clock_pin getNet] getName]
+  if {$best ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  estimate_parasitics -placement
+  set arrival [pin_clock_arrival $clock_pin]
+  puts $report [format "%-40s registers %3d mean %.3f ns, clock pin %.3f ns, ahead by %.3f ns (from %s to %s)" \
+    [$macro getName] [llength $registers] $mean $arrival [expr {$mean - $arrival}] $old [$best getName]]
+}
+close $report
+puts [read [set channel [open $build/reports/cts_sram_clock.txt]]]
+close $channel
+
+# Setup repair does not see recovery at the reset pins, so it may neither shrink nor remove the
+# buffers of the reset trees, which it would take for cells on paths with slack to spare.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+join_regions
+detailed_placement
+
+# Legalization moves some hold buffers, so hold is checked and mended once more.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+
+save_stage cts
