@@ -5,7 +5,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOOL_THREADS ?= 8
 
 # versions, part of every stage's hash
-TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; openroad -version 2>&1)
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; openroad -version 2>&1; klayout -v 2>&1)
 
 # $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,LOG)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(4) 2>&1
@@ -15,3 +15,6 @@ layout = laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call picture,SCRIPT,LOG): the layout tool draws no pictures
 picture = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call stream,SCRIPT,ARGUMENTS,LOG): the GDS merge
+stream = klayout -zz -r $(1) $(2) > $(3) 2>&1
