@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
 -include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
