@@ -418,6 +418,69 @@ configuration registers, the LMS updater and the stateful datapath registers.
 Each gate is enabled by the valid of its own stage or by its own write strobe,
 never by a port strobe, which would freeze symbols in flight.
 
+Floorplan
+---------
+
+The data flow sets the floorplan. Payload enters at the west edge and the
+precoded symbols leave at the east edge, so the transmit path takes a north
+band across the whole width, with X and its output register at the east
+pins. The receive path runs the other way: symbols enter at the east edge
+into a receive column (front end, metrics and add-compare-select), its
+survivors go west into the SRAM stack, and the traceback and payload output
+sit in the strip between the stack and the west edge, next to the
+``rx_pld_`` pins. The register file, the crossing and the LMS updater sit in
+the south region below the stack, with the ``reg_`` and ``scan_`` pins, the
+clocks and the resets on the south edge.
+
+The outline comes from 54% starting utilization. With five taps, synthesis
+gives 524,578 um2 of cells once every flop is counted as its scan twin, and
+the five SRAMs take 252,446 um2, so the core needs 777,024 / 0.54 =
+1,438,930 um2. At 1.5:1 with margins of 10.08 um and 11.34 um (whole sites
+and rows) this gives:
+
+============== =============== =============== ===============
+               width (um)      height (um)     area (um2)
+============== =============== =============== ===============
+die            1,496.64        997.92          1,493,527
+core           1,476.48        975.24          1,439,902
+============== =============== =============== ===============
+
+The SRAMs (784.48 x 64.36 um, pins on Metal2 along one long edge) are stacked
+from the bottom as bank 0 R0, bank 1 MX, a channel, bank 2 R0, bank 3 MX, a
+channel and bank 4 R0, with their pin edges facing the channels and bank 0's
+pins facing the south region. Back-to-back macros keep 2 um apart, because
+their Metal2 shapes end 0.025 um from the edge and the spacing rule is
+0.21 um. The channels are 20 rows high and hold the write and capture
+registers of their banks and the hold delay cells of every macro input. The
+stack starts 230.4 um from the west edge, which leaves the west strip room
+for the survivor buses, and lanes without rows run along both of its ends
+for the north-south wires, since nothing crosses the stack.
+
+============== ======================================================
+region         size
+============== ======================================================
+north band     full width, 200.34 um high
+receive column east end below the north band, 471.68 um wide
+south region   full width below the stack, 253.26 um high
+west strip     between the west edge and the stack
+============== ======================================================
+
+Each region is sized from its units' synthesized area, so the north band and
+the receive column are about equally full (56%). The supply straps are
+vertical TopMetal1 at a pitch of 75.6 um per net, joined to the Metal1 rails
+by via stacks of two cut columns. Horizontal Metal5 straps cross the SRAMs'
+Metal4 supply pins.
+
+Clock trees
+-----------
+
+Each clock gets its own tree with at most eight sinks per buffer, the kit's
+fanout limit. The clock gates sit inside the trees. The SRAM clock pins are
+clocked about 0.5 ns ahead of their channel registers at the slow corner,
+because the SRAM inputs need up to 1 ns of hold at real slews and the early
+clock also gives the read path more time. The registers at the ports are
+kept near the mean clock arrival, which the port budgets count from.
+
 Size
 ----
 
