@@ -193,7 +193,7 @@ q = y - (2c - M + 1) d, the error is
     e(c) = q wrapped to [-4d, 4d), that is the low log2(8d) bits of q, signed
 
 and the nearest point of class c has level index i = c + 4k, where
-k = ((q - e(c)) / 8d) mod (M/4). In 16-QAM k is always 0 and |e| reaches 512.
+k = ((q - e(c)) / 8d) mod (M/4). In 16-QAM k is always 0 and the magnitude of e reaches 512.
 
 Four classes per rail give 16 two-dimensional candidates (cI, cQ) with
 distance e_I(cI)^2 + e_Q(cQ)^2. Subset z contains the two candidates with

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. WNS and hold are at the slow corner in
+the functional mode unless a fast figure is given, overflow is global-route
+tracks over capacity, DRC counts router violations (and sign-off DRC markers
+where that run was made), and area is standard-cell area without the SRAMs.
+
+==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
+run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow   DRC           area (um2)  record
+==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
+01   69d4d17      synthesis, L=4-8 n/a        n/a      n/a              n/a        n/a           466,406     `01_tap_count.rst`
+02   69d4d17 L=6  placement        -0.335     -0.335   -0.678           not run    n/a           604,458     `02_first_placement.rst`
+02   69d4d17 L=6  placement        +0.277     0        -0.700           2,332      n/a           605,000     `02_first_placement.rst`
+03   69d4d17      placement        +0.009     0        -0.729           25         n/a           546,769     `03_floorplan_rework.rst`
+03   caeb2bf      placement        +0.189     0        -0.715           0          n/a           547,658     `03_floorplan_rework.rst`
+04   pre-caeb2bf  routed, sign-off +0.325     0        +0.250 / -0.076  0          0 / 1 marker  580,920     `04_first_route.rst`
+05   caeb2bf      routed, GDS      +0.218     0        +0.299 / +0.101  0          0             581,399     `04_first_route.rst`
+==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
+
+Run 01 gives the area at five taps. The full sign-off run of the routed
+layout is recorded in ``05_signoff.rst`` and ``signoff.csv``.
