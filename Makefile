@@ -37,6 +37,8 @@ early: ci-flow
 sim: bench-runs
 unit: precoder-unit
 
-# full sign-off of the routed design
+# Full sign-off of the routed design, then our own checks of the final netlist: a flush
+# through every scan chain and the four-state reset check.
 signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory scan-shift reset-xcheck SCAN_CHECKPOINT=$(FLOW_BUILD)/final.odb

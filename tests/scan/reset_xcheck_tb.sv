@@ -7,11 +7,12 @@ module reset_xcheck_tb;
   localparam realtime CTL_HALF_PERIOD = 10.0;
   localparam realtime SYM_RESET_LENGTH = 200.0;
   localparam realtime CTL_RESET_LENGTH = 80.0;
+  localparam realtime RESET_START = 2.0;
 
   logic        sym_clk = 1'b0;
   logic        ctl_clk = 1'b0;
-  logic        sym_rst_n = 1'b0;
-  logic        ctl_rst_n = 1'b0;
+  logic        sym_rst_n = 1'b1;
+  logic        ctl_rst_n = 1'b1;
   wire  [7:0]  scan_out;
   wire         rx_pld_valid;
   wire  [6:0]  rx_pld_data;
@@ -97,18 +98,26 @@ module reset_xcheck_tb;
     expect_output("scan_out[7]", 32'(scan_out[7]), 1, 0);
   endtask
 
-  // resets from time 0 at their minimum lengths
+  // Both resets are asserted at RESET_START for their minimum lengths. Before that every output
+  // must be unknown, which shows that the run starts from an unknown state.
   initial begin
+    #(RESET_START) ctl_rst_n = 1'b0;
     #(CTL_RESET_LENGTH) ctl_rst_n = 1'b1;
   end
 
   initial begin
+    #(RESET_START) sym_rst_n = 1'b0;
     #(SYM_RESET_LENGTH) sym_rst_n = 1'b1;
   end
 
-  // The control reset asserts asynchronously, so its outputs are checked from 1 ns on.
+  // The control reset asserts asynchronously, so its outputs are checked from 1 ns after it.
   initial begin
     #1;
+    if (!$isunknown({reg_ack, reg_rdata})) begin
+      failures++;
+      $display("control outputs are known at 1 ns, before any reset, so the start was not unknown");
+    end
+    #(RESET_START);
     check_control_outputs();
     forever begin
       @(negedge ctl_clk);
@@ -125,8 +134,14 @@ module reset_xcheck_tb;
     #1;
     if (!$isunknown({tx_sym_valid, rx_pld_valid, rx_pld_data, tx_sym_i, tx_sym_q})) begin
       failures++;
-      $display("outputs are known at 1 ns, so the start was not unknown");
+      $display("outputs are known at 1 ns, before any reset, so the start was not unknown");
     end
+    #(RESET_START);
+
+    // With both resets asserted together the symbol reset acts at once, so the outputs are
+    // checked 1 ns after it, before the first sym_clk edge.
+    if (any_known({tx_sym_valid, rx_pld_valid, rx_pld_data, tx_sym_i, tx_sym_q}))
+      check_symbol_outputs();
     edges = 0;
     forever begin
       @(negedge sym_clk);
@@ -140,7 +155,7 @@ module reset_xcheck_tb;
   initial begin
     int cycles;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 1000;
-    #(SYM_RESET_LENGTH);
+    #(RESET_START + SYM_RESET_LENGTH);
     repeat (cycles) @(posedge sym_clk);
     #1;
     $display("%0d output checks after %0d symbol cycles out of reset, %0d failed", checks, cycles,
