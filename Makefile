@@ -25,7 +25,7 @@ check-tools:
 	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing PDK: $(PDK_ROOT)/ihp-sg13g2"; exit 1; }
 
 # sign-off checks of the sources: lock, design description, testbench, mutants
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 

@@ -16,7 +16,9 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 03   caeb2bf      placement        +0.189     0        -0.715           0          n/a           547,658     `03_floorplan_rework.rst`
 04   pre-caeb2bf  routed, sign-off +0.325     0        +0.250 / -0.076  0          0 / 1 marker  580,920     `04_first_route.rst`
 05   caeb2bf      routed, GDS      +0.218     0        +0.299 / +0.101  0          0             581,399     `04_first_route.rst`
+06   13e3459      sign-off PASS    +0.107     0        +0.302 / +0.097  0          0 / 0 markers 581,399     `05_signoff.rst`
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
-Run 01 gives the area at five taps. The full sign-off run of the routed
-layout is recorded in ``05_signoff.rst`` and ``signoff.csv``.
+Run 01 gives the area at five taps. Runs 02 to 05 read timing in the flow with
+its own extraction; run 06 is the sign-off command's own reading, also kept in
+``signoff.csv``.
