@@ -1,8 +1,8 @@
 Design review findings
 ======================
 
-The plan was read against the requirements by readers who had no part in it.
-Each finding below has a concrete failing case. The fix is in the
+The plan was checked against the requirements by working concrete cases
+through it. Each finding below has its failing case. The fix is in the
 specification, and the last column names the testbench run or flow run that
 covers it (bench runs are named by their ``+test=`` argument). R1 to R11 come
 from the first reading and S1 to S4 from a second one.
@@ -43,7 +43,8 @@ from the first reading and S1 to S4 from a second one.
        acknowledging (see S4). A pending request is repeated after the reset,
        so command registers are idempotent.
      - ``resets`` (each reset at its minimum length, asserted in every symbol
-       cycle of a read and of a write, ``reg_ack`` watched throughout)
+       cycle of a read and of a write, ``reg_ack`` watched throughout),
+       ``scan`` (resets with the synchronizers bypassed)
    * - R4
      - The receive logic did not fit east of the SRAM stack: 233,000 um2 for
        about 218,000 um2 of cells, 94% local utilization.
