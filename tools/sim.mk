@@ -27,6 +27,6 @@ precoder-unit:
 	@mkdir -p $(SIM_BUILD)
 	poppy sim $(SIM_FLAGS) rtl/thp_pkg.sv rtl/thp_clock_gate.sv rtl/thp_tap_bank.sv rtl/thp_precoder.sv \
 	  tests/models/sg13g2_slgcp_1.v tb/thp_model_pkg.sv tests/unit/thp_precoder_unit_tb.sv \
-	  --top thp_precoder_unit_tb > $(SIM_BUILD)/precoder_unit.log 2>&1
-	@tail -n 1 $(SIM_BUILD)/precoder_unit.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
+	  --top thp_precoder_unit_tb > $(SIM_BUILD)/precoder_unit.log 2>&1 || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
+	@tail -n 1 $(SIM_BUILD)/precoder_unit.log | grep -q '^thp_precoder_unit_tb PASS' || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
 	@echo "pass precoder unit test"
