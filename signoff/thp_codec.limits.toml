@@ -120,3 +120,9 @@ max = 5
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 268
+
+# outline fixed at RTL freeze: 1,496.64 x 997.92 um at 1.5:1 from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1493500
+max = 1493550
