@@ -20,10 +20,12 @@ set scan_equivalents {
 # leaves part of each layer to the detailed router: Metal2 is crowded by pin access and Metal3 by
 # the vias down to it.
 set signal_layers Metal2-Metal5
-proc routing_adjustments {} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# A cut takes a further share of every layer, to measure headroom.
+set routing_adjustment_values {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+proc routing_adjustments {{cut 0.0}} {
+  foreach {layer value} $::routing_adjustment_values {
+    set_global_routing_layer_adjustment $layer [expr {$value + $cut}]
+  }
 }
 
 file mkdir $build/reports
@@ -58,6 +60,26 @@ proc route_globally {report args} {
 set corner_libraries [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# The platform's wire values set a per-via resistance of a tenth of the technology LEF's in the
+# database. Extraction for timing puts the LEF's values back, as sign-off does.
+proc restore_cut_resistances {} {
+  global platform
+  set listing [open $platform/lef/sg13g2_tech.lef]
+  set text [read $listing]
+  close $listing
+  set tech [ord::get_db_tech]
+  set restored 0
+  foreach {- layer body} [regexp -all -inline -line {^LAYER (\S+)\s*$((?:\n(?!END ).*)*)} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)} $body -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr restored
+    }
+  }
+  if {!$restored} {
+    error "no cut layer resistance found in the technology LEF"
+  }
+}
 
 # One corner, or "both" for repair, which then sees setup and hold at each.
 proc read_libraries {{corner slow}} {

@@ -44,8 +44,11 @@ estimate_parasitics -placement
 # arrival at its channel registers less the advance. Nets that already drive the fanout limit
 # are passed over.
 set report [open $build/reports/cts_sram_clock.txt w]
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $sram_master} continue
+set macros [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set inst
+}]
+foreach macro $macros {
   set clock_pin [$macro findITerm A_CLK]
   set registers [channel_registers $macro]
   set mean [average_clock_arrival $registers]
@@ -70,8 +73,16 @@ foreach macro [$block getInsts] {
   }
   set old [[$clock_pin getNet] getName]
   if {$best ne [$clock_pin getNet]} {
+    set old_net [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $best
+
+    # A leaf buffer that drove only the SRAM is left with no load, and goes.
+    if {[llength [$old_net getITerms]] == 1} {
+      set leaf [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $old_net
+    }
   }
   estimate_parasitics -placement
   set arrival [pin_clock_arrival $clock_pin]

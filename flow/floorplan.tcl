@@ -32,6 +32,7 @@ set west_strip_width 220.0
 set gcell_pitch 7.2
 set west_lane_width 55.0
 set east_lane_width 15.0
+set north_lane_rows 4
 set bank_index_pattern {bank\D{0,3}(\d)}
 
 # Soft blockages over the middle rows of each channel and the lower rows of bank 0's strip keep
@@ -184,10 +185,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The read words of all five banks leave the stack at its west end and turn north or south to
 # the traceback and the output, and the write data fan out at its east end. Lanes without rows
 # along both ends keep logic off the corners, so that the turns spread out, and hold no rails, so
-# that no rail-to-strap vias take their tracks.
+# that no rail-to-strap vias take their tracks. The east-west wires that pass north of the stack
+# crowded the gcells along its top where they cross the straps, so a lane runs there too.
+set north_lane_uy [expr {$stack_top + $macro_halo + $north_lane_rows * $row_height}]
 set lanes [list \
   [list [expr {$stack_x - $west_lane_width}] $stack_bottom $stack_x $stack_top] \
-  [list $stack_ux $stack_bottom [expr {$stack_ux + $east_lane_width}] $stack_top]]
+  [list $stack_ux $stack_bottom [expr {$stack_ux + $east_lane_width}] $stack_top] \
+  [list [expr {$stack_x - $west_lane_width}] $stack_top [expr {$stack_ux + $east_lane_width}] $north_lane_uy]]
 foreach lane $lanes {
   lassign $lane lane_lx lane_ly lane_ux lane_uy
   foreach row [$block getRows] {

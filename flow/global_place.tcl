@@ -109,6 +109,29 @@ foreach flop $write_registers {
 }
 puts "global placement: [llength $write_registers] write entry buffers at x $entry_x um"
 
+# Port buffers go to their pins. The placer pulls them to their loads, up to 1 mm in from the
+# pin for the payload inputs, and the chip's driver and antenna check would then see that wire.
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pin_box [$port getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    if {[$port getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set master [$buffer getMaster]
+    set left [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set bottom [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $left $bottom
+    incr moved
+  }
+}
+puts "global placement: $moved port buffers moved to their pins"
+
 join_regions
 
 estimate_parasitics -placement

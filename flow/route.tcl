@@ -62,6 +62,7 @@ detailed_route {*}$route_options -verbose 1
 # Hold and setup on extracted wires, in both modes at both corners. Hold at the SRAM inputs, with
 # hold times near 1 ns at the slow corner, loses some 0.25 ns from the estimate to the extracted
 # wires.
+restore_cut_resistances
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $route_options
 

@@ -19,6 +19,7 @@ read_constraints [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 # Routed checkpoints are extracted. The extraction drops the router's patches, so this session
 # writes nothing back.
 if {$routed} {
+  restore_cut_resistances
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted
 } else {
