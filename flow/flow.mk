@@ -39,7 +39,7 @@ endef
 timing_stage = TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) $(call layout,flow/timing.tcl,$(FLOW_LOGS)/timing_$(1)_$(2)_$(3).log)
 
 .PHONY: synth floorplan scan_swap power global_place scan_stitch detail_place place cts route final gds ci-flow
-.PHONY: flow-timing flow-picture flow-routed-pictures flow-check flow-record
+.PHONY: flow-timing flow-picture flow-routed-pictures flow-check flow-record route-margin
 
 synth:
 	@mkdir -p $(FLOW_BUILD)/results
@@ -139,3 +139,19 @@ flow-record:
 # illegal macro or an unconnected supply (floorplan check). PLACED_DEF is the input of the early sign-off.
 ci-flow: detail_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-check CHECKPOINT=place
+
+# Global-route headroom of a checkpoint (the tree's by default): the route again with every
+# layer's capacity cut by a further 5, 10 and 15%, and the usage of each layer by region.
+MARGIN_STAGE ?= cts
+MARGIN_REPORTS := $(FLOW_REPORTS)/margin
+route-margin:
+	@mkdir -p $(MARGIN_REPORTS)
+	MARGIN_STAGE=$(MARGIN_STAGE) MARGIN_REPORTS=$(MARGIN_REPORTS) $(call layout,scripts/route_margin.tcl,$(FLOW_LOGS)/margin_$(MARGIN_STAGE).log) \
+	  || { tail -n 20 $(FLOW_LOGS)/margin_$(MARGIN_STAGE).log; exit 1; }
+	MARGIN_STAGE=$(MARGIN_STAGE) MARGIN_REPORTS=$(MARGIN_REPORTS) $(call picture,scripts/congestion_map.tcl,$(FLOW_LOGS)/usage_$(MARGIN_STAGE).log) \
+	  || { tail -n 20 $(FLOW_LOGS)/usage_$(MARGIN_STAGE).log; exit 1; }
+	@grep -h '^margin:' $(FLOW_LOGS)/margin_$(MARGIN_STAGE).log > $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt
+	@grep -h '^usage:' $(FLOW_LOGS)/usage_$(MARGIN_STAGE).log | sort -k2,2 -k3,3 >> $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt
+	@[ $$(grep -c '^margin:' $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt) -eq 4 ] && [ $$(grep -c '^usage:' $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt) -gt 0 ] \
+	  || { echo "route-margin: the reports are incomplete"; exit 1; }
+	@cat $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt
