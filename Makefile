@@ -9,11 +9,12 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/clocks.mk
 -include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
 
-.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff
+.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff release
 
 # Everything that runs on each landing.
 ci: ci-signoff ci-flow equiv early
@@ -37,8 +38,17 @@ early: ci-flow
 sim: bench-runs
 unit: precoder-unit
 
-# Full sign-off of the routed design, then our own checks of the final netlist: a flush
-# through every scan chain and the four-state reset check.
+# Full sign-off of the routed design, then our own checks of the final netlist (a flush
+# through every scan chain and the four-state reset check) and reports on the layout: the clock
+# trees with sign-off's parasitics, and the global-route headroom after the tree.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory scan-shift reset-xcheck SCAN_CHECKPOINT=$(FLOW_BUILD)/final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics
+	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
+
+# The release bars on the same build, once sign-off has passed
+release:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release

@@ -1,0 +1,135 @@
+# Clock insertion, skew and SRAM clock lead of a routed checkpoint, one corner and mode a session
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set hold_margin $::env(CLOCK_HOLD_MARGIN)
+set sram_count 5
+set sram_inputs 65
+set spef [file join $::env(CLOCK_SPEF_DIR) [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef]
+set failures {}
+
+# design and the corner's own parasitics
+if {![file exists $spef]} {
+  error "no parasitics for the $corner corner: $spef"
+}
+read_libraries $corner
+read_db $::env(CLOCK_CHECKPOINT)
+utl::teeStringBegin
+read_spef $spef
+set log [utl::teeStringEnd]
+if {[regexp -line {^.*(WARNING|ERROR).*$} $log line]} {
+  error "$spef does not fit the checkpoint: $line"
+}
+set ::clock_tree_built 1
+read_constraints [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+  source $::env(CLOCK_CASE)
+}
+
+# A driver without parasitics is allowed only where its net has no load (unused SRAM outputs,
+# register port bits that nothing reads).
+proc exactly {name} {
+  string map {[ \\[ ] \\]} $name
+}
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach name [regexp -all -inline -line {^ \S+$} $listing] {
+  set name [string trim $name]
+  set driver [get_ports -quiet [exactly $name]]
+  if {![llength $driver]} { set driver [get_pins [exactly $name]] }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  lappend failures "[llength $bare] drivers with loads have no parasitics, such as [lrange $bare 0 2]"
+}
+
+# Late clock arrival of the rising edge, with the derates, as the timing reports give it.
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || !(abs($time) < 1e6)} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+set srams [get_cells -filter "ref_name == $sram_master" *]
+if {[llength $srams] != $sram_count} {
+  error "$sram_count SRAMs expected, [llength $srams] found"
+}
+set sram_names [lmap sram $srams { get_full_name $sram }]
+
+# register clock pins of each clock, SRAMs left out
+set arrivals {}
+foreach clock {sym_clk ctl_clk} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {$register in $sram_names} continue
+    dict set arrivals $register [arrival $pin]
+    lappend times [list [dict get $arrivals $register] $register]
+  }
+  if {![llength $times]} {
+    lappend failures "$clock reaches no register"
+    continue
+  }
+  set times [lsort -real -index 0 $times]
+  lassign [lindex $times 0] least least_at
+  lassign [lindex $times end] greatest greatest_at
+  puts [format "clock %-8s %-6s %-5s %9d %10.3f %13.3f %9.3f  %s, %s" $clock $corner $mode [llength $times] \
+    $least $greatest [expr {$greatest - $least}] $least_at $greatest_at]
+}
+
+proc register_arrivals {cells} {
+  global arrivals
+  set times {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $arrivals $name]} { lappend times [dict get $arrivals $name] }
+  }
+  return $times
+}
+
+# Each SRAM against its channel registers: those that launch its inputs and those that capture
+# its outputs. The lead is their mean arrival less the A_CLK arrival. The least lead counts from
+# the earliest launching register, which is the one that sets hold at the inputs.
+foreach sram $srams name $sram_names {
+  set clock_time [arrival [get_pins [exactly $name]/A_CLK]]
+  set hold inf
+  set timed {}
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {[get_full_name $pin] eq "$name/A_CLK" || ![string is double -strict $slack] || !(abs($slack) < 1e6)} continue
+    lappend timed $pin
+    set hold [expr {min($hold, $slack)}]
+  }
+  if {[llength $timed] != $sram_inputs} {
+    lappend failures "[llength $timed] inputs of $name have a hold check, $sram_inputs expected"
+  }
+  set launching [register_arrivals [get_fanin -to $timed -startpoints_only -only_cells]]
+  set capturing [register_arrivals [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] \
+    -endpoints_only -only_cells]]
+  if {![llength $launching] || ![llength $capturing]} {
+    error "$name: [llength $launching] launching and [llength $capturing] capturing registers"
+  }
+  set channel [concat $launching $capturing]
+  set lead [expr {[tcl::mathop::+ {*}$channel] / [llength $channel] - $clock_time}]
+  set least_lead [expr {[tcl::mathfunc::min {*}$launching] - $clock_time}]
+  puts [format "sram %-34s %-6s %-5s %10.3f %6d %7d %9.3f %15.3f %10.3f %6d" $name $corner $mode $clock_time \
+    [llength $launching] [llength $capturing] $lead $least_lead $hold [llength $timed]]
+  if {$hold < $hold_margin} {
+    lappend failures [format "%s: hold slack %.3f ns at its inputs, below the %.3f ns margin" $name $hold $hold_margin]
+  }
+}
+
+# verdict
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL $corner $mode: $failure" }
+  exit 1
+}
+puts "PASS $corner $mode: hold at every SRAM input at least $hold_margin ns"
