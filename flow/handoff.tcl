@@ -1,21 +1,35 @@
-# Views of the routed block for the chip level: the abstract LEF, one corner's Liberty and SPEF,
-# or the check that reads them back
+# Views of the routed block for the chip level: the abstract LEF, the nominal extraction, one
+# mode's Liberty view at one corner, or the check that reads them back
 
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_BUILD)
 set design thp_codec
+set modes {func shift}
 
 if {$view eq "lef"} {
   read_db $build/final.odb
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  write_abstract_lef -bloat_occupied_layers $handoff/work/${design}_bare.lef
+} elseif {$view eq "spef"} {
+  # One extraction with the platform's rules, which are the kit's nominal ones, scaled later
+  # into the slow and the fast corner. The layout stages left the platform's per-via resistance
+  # in the database (set_layer_rc), a tenth of the technology LEF's, so the LEF's is put back
+  # first as sign-off does.
+  read_db $build/final.odb
+  restore_cut_resistances
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $handoff/work/${design}_nominal.spef
 } elseif {$view eq "check"} {
   set faults {}
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $handoff/$design.lef
-  foreach corner [dict keys $corner_libraries] {
-    read_liberty $handoff/${design}_$corner.lib
+  set libraries {}
+  foreach mode $modes {
+    foreach corner [dict keys $corner_libraries] {
+      lappend libraries ${design}_${mode}_$corner
+      read_liberty $handoff/${design}_${mode}_$corner.lib
+    }
   }
 
   # abstract
@@ -57,8 +71,7 @@ if {$view eq "lef"} {
   # Liberty, whose bit pins must be the signal pins of the abstract. A bus port is listed beside
   # its bits by some readers.
   set buses [lsort -unique [lmap name $signal_pins {regsub {\[\d+\]$} $name {}}]]
-  foreach corner [dict keys $corner_libraries] {
-    set library ${design}_$corner
+  foreach library $libraries {
     set cells [get_lib_cells -quiet $library/*]
     set names [lmap pin [get_lib_pins -quiet $library/$design/*] {get_name $pin}]
     set bits 0
@@ -84,20 +97,20 @@ if {$view eq "lef"} {
   }
   puts "views read back with no fault"
 } else {
-  # Both corners in one session would give the fast view the slow clock-to-output, so each
-  # corner has a session of its own.
-  if {![dict exists $corner_libraries $view]} {
-    error "unknown view $view, expected lef, check or one of [dict keys $corner_libraries]"
+  # A mode's view at one corner. With several corners in one session the fast view would get the
+  # slow clock-to-output, so each corner has a session of its own.
+  lassign [split $view _] mode corner
+  if {$mode ni $modes || ![dict exists $corner_libraries $corner]} {
+    error "unknown view $view, expected lef, spef, check or MODE_CORNER"
   }
-  open_stage final $view
+  open_stage final $corner
   set ::clock_tree_built 1
 
-  read_constraints $::env(HANDOFF_SDC)
-
-  # The timer sees the extraction only once its SPEF is read back.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff/${design}_$view.spef
-  read_spef $handoff/${design}_$view.spef
+  # The SDC is read between two reads of the SPEF, because loads that it sets after the first
+  # read would otherwise be timed without the wires.
+  read_spef $handoff/${design}_$corner.spef
+  read_constraints $handoff/work/${mode}_undriven.sdc
+  read_spef $handoff/${design}_$corner.spef
 
   report_worst_slack -max
   report_worst_slack -min
