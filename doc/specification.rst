@@ -454,7 +454,12 @@ their Metal2 shapes end 0.025 um from the edge and the spacing rule is
 registers of their banks and the hold delay cells of every macro input. The
 stack starts 230.4 um from the west edge, which leaves the west strip room
 for the survivor buses, and lanes without rows run along both of its ends
-for the north-south wires, since nothing crosses the stack.
+for the north-south wires, since nothing crosses the stack. A third lane,
+four rows high, runs along the top of the stack. The east-west wires that pass
+north of the stack cross every supply strap there, and without rails the
+lane has no strap vias to take their tracks. Each port buffer sits at its
+pin, so the chip's driver sees one buffer input and no wire inside the
+block.
 
 ============== ======================================================
 region         size

@@ -39,7 +39,7 @@ endef
 timing_stage = TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) $(call layout,flow/timing.tcl,$(FLOW_LOGS)/timing_$(1)_$(2)_$(3).log)
 
 .PHONY: synth floorplan scan_swap power global_place scan_stitch detail_place place cts route final gds ci-flow
-.PHONY: flow-timing flow-picture flow-routed-pictures flow-check flow-record route-margin
+.PHONY: flow-timing flow-picture flow-routed-pictures flow-check flow-record route-margin floorplan-picture
 
 synth:
 	@mkdir -p $(FLOW_BUILD)/results
@@ -155,3 +155,9 @@ route-margin:
 	@[ $$(grep -c '^margin:' $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt) -eq 4 ] && [ $$(grep -c '^usage:' $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt) -gt 0 ] \
 	  || { echo "route-margin: the reports are incomplete"; exit 1; }
 	@cat $(MARGIN_REPORTS)/$(MARGIN_STAGE).txt
+
+# The floorplan picture of the README: final cells coloured by unit, the SRAMs and the pins.
+# doc/thp_codec_floorplan.png is a copy of its output.
+floorplan-picture: $(FINAL_DEF)
+	python3 scripts/unit_picture.py $(FINAL_DEF) $(FLOW_REPORTS)/thp_codec_floorplan.png \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef

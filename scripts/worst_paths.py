@@ -1,0 +1,67 @@
+"""Short excerpts of the worst setup and hold path of each mode and corner in a sign-off run.
+
+usage: worst_paths.py SIGNOFF_RUN_FOLDER > excerpt.txt
+"""
+
+import pathlib
+import re
+import sys
+
+MODES = ("func", "shift")
+CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
+STAGE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)$")
+
+
+def first_path(report):
+    text = report.read_text()
+    start = text.find("Startpoint:")
+    if start < 0:
+        sys.exit(f"worst_paths: no path in {report}")
+    end = text.find("Startpoint:", start + 1)
+    return text[start:end if end > 0 else len(text)]
+
+
+def summary(path, report):
+    def field(pattern):
+        match = re.search(pattern, path, re.M)
+        if not match:
+            sys.exit(f"worst_paths: no '{pattern}' in the first path of {report}")
+        return match.group(1)
+
+    lines = path.splitlines()
+    arrival_at = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+    stages = [STAGE.match(line) for line in lines[:arrival_at]]
+    stages = [match for match in stages if match]
+    launch = next((index for index, m in enumerate(stages) if m.group(4).endswith("/CLK")), None)
+    data = stages[launch + 1:] if launch is not None else [m for m in stages if m.group(5) != "in"]
+    slowest = sorted(data, key=lambda m: -float(m.group(1)))[:3]
+    arrival = float(field(r"^\s*(-?[\d.]+)\s+data arrival time"))
+    required = float(field(r"^\s*(-?[\d.]+)\s+data required time"))
+    slack = float(field(r"^\s*(-?[\d.]+)\s+slack"))
+    return [
+        f"  start    {field(r'^Startpoint: (.*)$')}",
+        f"  end      {field(r'^Endpoint: (.*)$')}",
+        f"  group    {field(r'^Path Group: (.*)$')}",
+        f"  stages   {len(data)} cells after the launching clock pin"
+        + (f", clock at the launching or reference pin {float(stages[launch].group(2)):.3f} ns" if launch is not None else ", from a port"),
+        "  slowest  " + ", ".join(f"{m.group(4)} ({m.group(5)}) {float(m.group(1)):.3f} ns" for m in slowest),
+        f"  arrival  {arrival:.3f} ns, required {required:.3f} ns, slack {slack:+.3f} ns",
+    ]
+
+
+def main():
+    run = pathlib.Path(sys.argv[1])
+    print(f"# Worst paths of the sign-off run in {run}, written by scripts/worst_paths.py from its")
+    print("# setup.rpt and hold.rpt (sign-off's own timing reports, extracted parasitics).")
+    for mode in MODES:
+        for corner in CORNERS:
+            for check, name in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+                report = run / "timing" / mode / corner / name
+                if not report.exists():
+                    sys.exit(f"worst_paths: {report} is missing")
+                print(f"\n{mode} {corner} {check}")
+                print("\n".join(summary(first_path(report), report)))
+
+
+if __name__ == "__main__":
+    main()
