@@ -12,13 +12,17 @@ CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 STAGE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?[\d.]+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)$")
 
 
-def first_path(report):
-    text = report.read_text()
-    start = text.find("Startpoint:")
-    if start < 0:
+def worst_path(report):
+    paths = ["Startpoint:" + part for part in report.read_text().split("Startpoint:")[1:]]
+    slacks = []
+    for path in paths:
+        match = re.search(r"^\s*(-?[\d.]+)\s+slack", path, re.M)
+        if not match:
+            sys.exit(f"worst_paths: a path without slack in {report}")
+        slacks.append(float(match.group(1)))
+    if not paths:
         sys.exit(f"worst_paths: no path in {report}")
-    end = text.find("Startpoint:", start + 1)
-    return text[start:end if end > 0 else len(text)]
+    return paths[slacks.index(min(slacks))]
 
 
 def summary(path, report):
@@ -60,7 +64,7 @@ def main():
                 if not report.exists():
                     sys.exit(f"worst_paths: {report} is missing")
                 print(f"\n{mode} {corner} {check}")
-                print("\n".join(summary(first_path(report), report)))
+                print("\n".join(summary(worst_path(report), report)))
 
 
 if __name__ == "__main__":
