@@ -29,6 +29,19 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew $tree_skew -buf_list $tree_buffers \
   -apply_ndr root_only
 
+# The tree builder puts each root near the middle of its sinks, up to 0.9 mm from the clock pin,
+# and the chip's clock driver would then drive that wire. A strong buffer at the pin drives it
+# instead.
+set clock_port_buffer sg13g2_buf_16
+set core [$block getCoreArea]
+foreach clock_port {sym_clk ctl_clk} {
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $clock_port_buffer -net $clock_port -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_root
+}
+
 # The rows all belong to regions, so the tree's buffers join the region in which they stand
 # before legalization.
 join_regions

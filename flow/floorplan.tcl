@@ -30,7 +30,7 @@ set west_strip_width 220.0
 # The stack's west edge lies on the global router's grid (7.2 um, 15 tracks), so that the column of
 # gcells beside it keeps every vertical track.
 set gcell_pitch 7.2
-set west_lane_width 55.0
+set west_lane_width 80.0
 set east_lane_width 15.0
 set north_lane_rows 4
 set bank_index_pattern {bank\D{0,3}(\d)}
@@ -274,7 +274,8 @@ dict for {name boxes} $region_boxes {
 }
 
 # A buffer at every port that switches, added here so that the buffers take part in placement.
-# The port buffering leaves out inputs under case analysis, so scan_mode gets its buffer by hand.
+# The port buffering leaves out inputs under case analysis, so scan_mode gets its buffer by hand,
+# and scan_en after the scan flops join it.
 buffer_ports
 insert_buffer -buffer_cell sg13g2_buf_2 -net scan_mode -buffer_name port_buffer -net_name port_buffer
 

@@ -109,6 +109,8 @@ foreach flop $write_registers {
 }
 puts "global placement: [llength $write_registers] write entry buffers at x $entry_x um"
 
+insert_buffer -buffer_cell sg13g2_buf_2 -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffer
+
 # Port buffers go to their pins. The placer pulls them to their loads, up to 1 mm in from the
 # pin for the payload inputs, and the chip's driver and antenna check would then see that wire.
 set core [$block getCoreArea]
