@@ -3,6 +3,7 @@
 # detailed router as used, so 100% is a gcell filled to the global router's capacity.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 set stage $::env(MARGIN_STAGE)
 set report_folder $::env(MARGIN_REPORTS)
@@ -16,15 +17,7 @@ set_routing_layers -signal $signal_layers
 routing_adjustments
 global_route -allow_congestion
 
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list [$region getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
-  }
-}
-if {![llength $region_boxes]} {
-  error "$stage.def has no placement regions"
-}
+set region_boxes [region_boxes]
 
 # The heat map fills only once it is drawn.
 save_image -width 300 -display_option {{Heat Maps/Routing Congestion} true} $report_folder/${stage}_congestion.png
@@ -42,11 +35,7 @@ foreach layer $layers {
     }
     set x [expr {($x1 + $x2) / 2}]
     set y [expr {($y1 + $y2) / 2}]
-    set name ""
-    foreach entry $region_boxes {
-      lassign $entry region rx1 ry1 rx2 ry2
-      if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { set name $region; break }
-    }
+    set name [region_at $region_boxes $x $y]
     if {$name eq ""} continue
     dict update stats $name entry {
       if {![info exists entry]} { set entry {0 0 0.0 0.0} }

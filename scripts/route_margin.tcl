@@ -2,6 +2,7 @@
 # cut by a further share, and the tracks over capacity in each placement region
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 set stage $::env(MARGIN_STAGE)
 set report_folder $::env(MARGIN_REPORTS)
@@ -12,23 +13,7 @@ set block [ord::get_db_block]
 file mkdir $report_folder
 write_def $report_folder/$stage.def
 
-# regions by box, in microns
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list [$region getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
-  }
-}
-if {![llength $region_boxes]} {
-  error "$stage has no placement regions"
-}
-proc region_at {x y} {
-  foreach entry $::region_boxes {
-    lassign $entry name x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { return $name }
-  }
-  return "hold rows"
-}
+set region_boxes [region_boxes]
 
 foreach cut $cuts {
   routing_adjustments $cut
@@ -46,7 +31,8 @@ foreach cut $cuts {
           ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $entry -> x1 y1 x2 y2]} {
         error "$report: unread entry: [string range $entry 0 200]"
       }
-      set key "[region_at [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] [string tolower $direction]"
+      set region [region_at $region_boxes [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      set key "[expr {$region eq "" ? "hold rows" : $region}] [string tolower $direction]"
       dict incr by_region $key $over
     }
   }
