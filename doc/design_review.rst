@@ -98,8 +98,10 @@ from the first reading and S1 to S4 from a second one.
      - moderate
      - The macros are clocked about 0.5 ns ahead of their channel registers,
        and the channels keep rows for delay cells.
-     - hold at the SRAM pins in the sign-off timing reports, channel
-       utilization in the floorplan check
+     - hold at the SRAM pins in the sign-off timing reports and in
+       ``make clock-report`` (lead and hold slack of each SRAM at both
+       corners, failing under 0.1 ns), channel utilization in the floorplan
+       check
    * - R11
      - Abutted R0 and MX macros break Metal2 spacing in about 1,300 places.
      - moderate

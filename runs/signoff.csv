@@ -3,16 +3,16 @@ thp_codec,bench_rx_latency_cycles,265
 thp_codec,bench_rx_payload_mbps,931.1
 thp_codec,bench_tx_latency_cycles,3
 thp_codec,bench_tx_payload_mbps,931.1
-thp_codec,cell_area_um2,581399
+thp_codec,cell_area_um2,587172
 thp_codec,core_area_um2,1.43992e+06
 thp_codec,die_area_um2,1.49353e+06
 thp_codec,excepted_endpoints,9222
 thp_codec,exceptions,16
-thp_codec,hold_slack_ns,0.096855
+thp_codec,hold_slack_ns,0.101015
 thp_codec,max_delays_ns,7.5
 thp_codec,period_ns,7.518
-thp_codec,power_mw,71.5575
-thp_codec,setup_slack_ns,0.106796
+thp_codec,power_mw,71.7171
+thp_codec,setup_slack_ns,0.251344
 thp_codec,synth_cells,32245
 thp_codec,timed_endpoints,24898
-thp_codec,wire_length_um,2.14572e+06
+thp_codec,wire_length_um,2.12772e+06
