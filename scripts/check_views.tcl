@@ -9,12 +9,12 @@ set design thp_codec
 set library ${design}_${mode}_$corner
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 
-# The view may differ from sign-off by 40 ps at a port group. The symbol clock's tree, about
-# 1.75 ns deep at the slow corner, reads 25 to 30 ps later in the layout tool's extraction and
-# timing, which write the view, than in sign-off's. That moves every symbol-clock group the same
-# way (input setup and output hold up, input hold and output setup down), and the lumped pin
-# capacitance of each port net adds a few ps. The control clock's groups agree within 11 ps.
-set tolerance 0.040
+# The view may differ from sign-off by 20 ps at a port group. It lumps each port net into its pin
+# capacitance, our extraction and timer are not sign-off's, and the delivered SDC counts the
+# budgets from one register for both corners where sign-off takes one at each. Release 1.0 came
+# within 15 ps. A clock pin that met its tree's root far inside the block put 25 to 30 ps between
+# them, which this bound is meant to catch.
+set tolerance 0.020
 
 # ports by edge, and the groups that each mode times (shift mode alone times the scan ports)
 set groups {west {tx_pld_* rx_pld_*} east {tx_sym_* rx_sym_*} register {reg_*} scan {scan_in* scan_out*}}
