@@ -1,73 +1,186 @@
 Integration notes
 =================
 
-``thp_codec`` is delivered as a hard macro with its GDS, an abstract LEF, Liberty
-views at the slow and fast corners, the final netlist, its parasitics and the
-constraints of both modes. This page says what the chip has to provide around
-it.
+``thp_codec`` is a hard macro of 1,496.64 x 997.92 um that sits between the
+framer (west) and the demodulator front end (east). It takes two asynchronous
+clocks, ``sym_clk`` at 133 MHz and ``ctl_clk`` at 50 MHz, one supply pair and
+a scan interface. The figures on this page come from release 1.0, the routed
+layout of the commit that the README names, and its sign-off run.
+
+Views
+-----
+
+``make handoff`` writes every view from the signed-off database into
+``build/handoff``. The timing views come in two modes: ``func`` for normal
+operation and ``shift`` for scan shift with ``scan_en`` and ``scan_mode``
+high.
+
+============================== ============================================================
+view                           content
+============================== ============================================================
+``thp_codec.gds``              layout, merged with the standard cells; the SRAMs are the
+                               kit's own cells
+``thp_codec.lef``              abstract with pins, obstructions and pin antenna values
+``thp_codec.v``                final netlist, with the scan chains and without fill
+``thp_codec_func_slow.lib``    functional mode, 1.08 V 125 C, maximum RC
+``thp_codec_func_fast.lib``    functional mode, 1.32 V -40 C, minimum RC
+``thp_codec_shift_slow.lib``   scan shift, 1.08 V 125 C, maximum RC
+``thp_codec_shift_fast.lib``   scan shift, 1.32 V -40 C, minimum RC
+``thp_codec_slow.spef``        parasitics, maximum RC (nominal extraction, capacitance x 1.12)
+``thp_codec_fast.spef``        parasitics, minimum RC (nominal extraction, capacitance x 0.88)
+``thp_codec_func.sdc``         block constraints, functional mode
+``thp_codec_shift.sdc``        block constraints, scan shift
+============================== ============================================================
+
+A chip timed with the block as a black box uses the Liberty view of the mode
+and corner. A chip timed flat uses the netlist with the SPEF of the corner and
+the block's SDC of the mode for the paths inside the block. The SDC files read
+in a plain timer with the views alone: every value is written out, every
+exception keeps its reason as a comment, and the port budgets count from one
+register of each clock (``-reference_pin``) that lies near the mean clock
+arrival at both corners.
+
+The Liberty views were checked against the layout by timing them in a
+wrapper with the budgets, drivers and loads of the specification. The worst
+setup and hold slack of each port group (west, east, register port, scan)
+agreed with sign-off's timing of the routed layout within 15 ps in both modes
+at both corners, and the check allows 20 ps.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 1.5 times as wide as it is tall. It sits in the slot
-between the framer (west) and the demodulator front end (east).
+Signal pins are on Metal3 (west and east edges) and Metal2 (south edge). The
+supply pins are the TopMetal1 straps. Signals inside the block use Metal2 to
+Metal5, and the chip may route over the block on TopMetal2 only. Every signal
+pin meets one buffer just inside the edge, so the chip's driver sees one cell
+input and no wire of the block.
 
-============= =============================================================
-edge          pins
-============= =============================================================
-west          ``tx_pld_*`` in the north band, ``rx_pld_*`` next to the SRAM
-              stack
-east          ``tx_sym_*`` in the north band, ``rx_sym_*`` in the receive
-              column
-south         ``reg_*``, ``scan_*``, clocks and resets
-============= =============================================================
+======== ================= ====== ====================== =======================================
+edge     pins              layer  position (um)          notes
+======== ================= ====== ====================== =======================================
+west     ``tx_pld_*``      Metal3 y 787.50 to 920.22     payload in, north band
+west     ``rx_pld_*``      Metal3 y 589.26 to 627.06     decoded payload out, beside the SRAMs
+east     ``tx_sym_*``      Metal3 y 805.98 to 940.38     precoded symbols out
+east     ``rx_sym_*``      Metal3 y 40.74 to 224.70      equalized symbols in
+south    ``reg_*``         Metal2 x 377.76 to 539.04     register port (``reg_wdata`` spreads
+                                                         from x 10.08 to 1,004.64)
+south    ``scan_*``        Metal2 x 367.20 to 1,014.24   ``scan_in`` at x 1,005.60 to 1,014.24,
+                                                         ``scan_out`` at x 590.88 to 597.60
+south    clocks, resets    Metal2 x 360.48 to 846.24     ``sym_clk`` at x 846.24, ``ctl_clk`` at
+                                                         x 494.88
+======== ================= ====== ====================== =======================================
 
-Signal pins and wires use Metal1 to Metal5 only. TopMetal2 belongs to the
-chip and carries nothing of the block.
+Clocks
+------
 
-Timing at the boundary
-----------------------
+Each clock has its own tree inside the block. The chip's tree should reach
+``sym_clk`` and ``ctl_clk`` with its own balanced latency and count the
+block's insertion delay below as part of its skew budget. The port budgets
+count from the mean arrival at the block's registers, so a chip that meets
+the block's pins with zero skew against its own registers gets the budgets
+that the table in the interface description gives. The figures are late
+arrivals with the 5% derate at the block's register clock pins, from
+``make clock-report`` with sign-off's parasitics:
 
-Port budgets hold at the slow corner (1.08 V, 125 C) with 5% on-chip
-variation. They count from the mean clock arrival at the block's registers,
-so the chip's clock tree should deliver ``sym_clk`` and ``ctl_clk`` to the
-pins with that in mind.
+========= ====== ========== ============== ============== ==========
+clock     corner registers  least (ns)     greatest (ns)  skew (ns)
+========= ====== ========== ============== ============== ==========
+sym_clk   slow   3,922      1.514          1.879          0.365
+sym_clk   fast   3,922      0.634          0.800          0.165
+ctl_clk   slow   104        0.398          0.408          0.010
+ctl_clk   fast   104        0.177          0.184          0.006
+========= ====== ========== ============== ============== ==========
 
-================ ====================== ====================================
-ports            budget outside         reason
-================ ====================== ====================================
-``tx_pld_*``,    3.8 ns in and out      framer a few hundred microns away
-``rx_pld_*``
-``tx_sym_*``,    3.0 ns in and out      front end abutting
-``rx_sym_*``
-``reg_*``        9 ns in and out        register port on the 20 ns clock
-every port,      9 ns                   scan shift at 25 MHz
-shift mode
-================ ====================== ====================================
-
-The two clocks are asynchronous. The resets may be asserted at any time and
-must stay low for at least 200 ns (``sym_rst_n``) and 80 ns (``ctl_rst_n``)
-with both clocks running, except in scan mode, where a reset acts directly.
+Each clock pin drives one ``sg13g2_buf_16`` next to the pin, which starts the
+block's tree. The SRAM clock pins are taken from earlier points of the tree,
+0.42 to 0.57 ns ahead of their channel registers at the slow corner and 0.17
+to 0.21 ns at the fast one. The worst hold slack at an SRAM input is 0.121 ns
+(fast corner), against the 0.1 ns margin that the report demands. Both modes
+give the same figures, since scan shift uses the same trees.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps: 19 for ``VDD`` and 20 for
-``VSS``, 2.2 um wide, vertical, at a pitch of 75.6 um per net. The SRAMs'
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and vertical,
+19 for ``VDD`` and 20 for ``VSS`` at a pitch of 75.6 um per net. The SRAMs'
 array supply is tied to ``VDD`` inside the block. The chip must cross these
-straps with its TopMetal2 straps and drop vias at every crossing. The static
-IR analysis assumes horizontal TopMetal2 straps at a pitch of 200 um per net,
-``VDD`` at y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200, 400,
-600 and 800 um from the block's lower edge, and feeds the grid only at those
-crossings (``scripts/power_sources.py`` writes the feed points). The block
-keeps its own static drop within 3% per rail, which is the whole limit of the
-specification. A chip whose grid drops more above the block must take that
-from its own share.
+straps with its TopMetal2 straps and drop vias at every crossing.
+
+Sign-off's power figure is 71.7 mW at the slow corner and the signed-off
+period, over the workload run of the testbench: 4,000 payload words of 256-QAM at
+one word per cycle, with the transmit output looped back into the receive
+input and the LMS updater running (35.7 us). The SRAMs take 25.5 mW of it and
+the clock trees 8.3 mW. The
+static drop of 0.33% (3.93 mV) rests on horizontal TopMetal2 straps at a pitch of 200 um
+per net, ``VDD`` at y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200,
+400, 600 and 800 um from the block's lower edge, with the block fed only at
+those crossings (``scripts/power_sources.py`` writes the feed points). The
+limit of 3% per rail is the specification's for the whole supply, so a chip
+whose grid drops more above the block must take that from its own share.
+
+Resets
+------
+
+Both resets are active low and asynchronous in assertion. Each is released
+through a two-stage synchronizer in its own clock, and both clocks must run
+during a reset. ``sym_rst_n`` must stay low for at least 200 ns and
+``ctl_rst_n`` for at least 80 ns. There is no required order between them.
+
+A symbol reset alone clears both datapaths, the register map and the LMS
+updater. Output valids go low, symbols in flight are lost, and ``reg_ack``
+stays low until the symbol domain is out of reset. A register request pending
+at that moment is carried out once the reset ends. A control reset alone
+clears the control side of the register port and drops its request. A write
+in flight takes effect at most once, and ``reg_ack`` and ``reg_rdata`` change
+only at ``ctl_clk`` edges. The interface description gives the outcome of
+every case.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
-``sym_clk`` and chain 7 on ``ctl_clk``. In shift mode ``scan_en`` and
-``scan_mode`` are held high and both clocks run at 40 ns. ``scan_mode`` also
-makes both resets act directly on the flops.
+The block has full scan in eight chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold 560 or 561 flops each on ``sym_clk``, and
+chain 7 holds 104 flops on ``ctl_clk``, so no chain crosses a clock domain and
+there is no lock-up latch. Shift is timed with both clocks at 40 ns and a port
+budget of 9 ns on every pin. ``make scan-shift`` flushes a pattern through
+every chain of the final netlist.
+
+In shift mode ``scan_en`` and ``scan_mode`` are high. ``scan_en`` is the test
+enable of every clock gate, so all gated registers shift. ``scan_mode`` makes
+each reset synchronizer pass its reset pin straight through, so a reset acts
+at once, also with the clocks stopped, and the symbol reset then skips the
+control side's hold. In functional operation both pins must be held low.
+
+SRAM pins
+---------
+
+The five SRAMs are the kit's 64x64 single-port macro with BIST. Inside the
+block every BIST input is tied low (BIST off), the read enable is tied high,
+and ``A_DLY`` is tied high as the datasheet asks. None of these pins reaches
+the block's boundary, so the SRAMs can be tested only through the datapath.
+
+Antennas
+--------
+
+The abstract gives each signal pin its antenna values from the cells on the
+port net. Inputs carry the ``ANTENNAGATEAREA`` of their port buffer (0.109 to
+0.213 um2, 1.451 um2 at each clock pin), and outputs the ``ANTENNADIFFAREA``
+of theirs (0.632 to 0.709 um2). The twelve ``reg_wdata`` bits that no register
+reads carry a gate area of 0. No port net has a diode inside the block. The
+chip's antenna check must count its own wire into each pin against these
+values, and place a diode near the pin where the ratio needs one.
+
+What was not checked
+--------------------
+
+- The SRAMs are black boxes to DRC and LVS. Their timing rests on the kit's
+  Liberty, which gives no minimum RC view, and their behaviour in simulation
+  on the kit's model.
+- The sign-off check of the final netlist against the RTL proves most points,
+  but 139 of 13,519 compare points rest on 20,000 random cycles.
+- Equivalence (sign-off's and the project's own) is checked in functional mode
+  with scan held off. Scan shift rests on the flush simulation.
+- The power figure rests on the testbench's workload and the kit's Liberty
+  power tables. Static drop is with ideal supplies at the assumed feed points.
+- The slow and fast parasitics are one nominal extraction with scaled
+  capacitance, as sign-off uses. The kit ships no separate corner rules.

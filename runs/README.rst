@@ -17,8 +17,15 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 04   pre-caeb2bf  routed, sign-off +0.325     0        +0.250 / -0.076  0          0 / 1 marker  580,920     `04_first_route.rst`
 05   caeb2bf      routed, GDS      +0.218     0        +0.299 / +0.101  0          0             581,399     `04_first_route.rst`
 06   13e3459      sign-off PASS    +0.107     0        +0.302 / +0.097  0          0 / 0 markers 581,399     `05_signoff.rst`
+07   f832d80 try  placement        -0.334     -1.240   -0.720           12         n/a           558,619     `06_closure.rst`
+08   f832d80      sign-off PASS    +0.225     0        +0.235 / +0.098  0          0 / 0 markers 582,836     `06_closure.rst`
+09   ca66162      sign-off PASS,   +0.251     0        +0.303 / +0.101  0          0 / 0 markers 587,172     `06_closure.rst`
+                  clean checkout
+10   ca66162      release 1.0      +0.251     0        +0.303 / +0.101  0          0 / 0 markers 587,172     `07_release.rst`
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
-Run 01 gives the area at five taps. Runs 02 to 05 read timing in the flow with
-its own extraction; run 06 is the sign-off command's own reading, also kept in
-``signoff.csv``.
+Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
+flow with its own extraction; runs 06 and 08 to 10 are the sign-off command's
+own reading. Run 07 padded the add-compare-select cells and was dropped. Run
+09 was made from a fresh clone with an empty build folder and renewed
+``signoff.csv``; run 10 is the ``--release`` run on the same build.
