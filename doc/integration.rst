@@ -52,21 +52,21 @@ Outline and pins
 Signal pins are on Metal3 (west and east edges) and Metal2 (south edge). The
 supply pins are the TopMetal1 straps. Signals inside the block use Metal2 to
 Metal5, and the chip may route over the block on TopMetal2 only. Every signal
-pin meets one buffer just inside the edge, so the chip's driver sees one cell
-input and no wire of the block.
+pin that the block uses meets one buffer within 24 um of the edge, so the
+chip's driver sees one cell input and almost no wire of the block.
 
 ======== ================= ====== ====================== =======================================
 edge     pins              layer  position (um)          notes
 ======== ================= ====== ====================== =======================================
 west     ``tx_pld_*``      Metal3 y 787.50 to 920.22     payload in, north band
-west     ``rx_pld_*``      Metal3 y 589.26 to 627.06     decoded payload out, beside the SRAMs
-east     ``tx_sym_*``      Metal3 y 805.98 to 940.38     precoded symbols out
-east     ``rx_sym_*``      Metal3 y 40.74 to 224.70      equalized symbols in
-south    ``reg_*``         Metal2 x 377.76 to 539.04     register port (``reg_wdata`` spreads
-                                                         from x 10.08 to 1,004.64)
-south    ``scan_*``        Metal2 x 367.20 to 1,014.24   ``scan_in`` at x 1,005.60 to 1,014.24,
-                                                         ``scan_out`` at x 590.88 to 597.60
-south    clocks, resets    Metal2 x 360.48 to 846.24     ``sym_clk`` at x 846.24, ``ctl_clk`` at
+west     ``rx_pld_*``      Metal3 y 633.78 to 661.50     decoded payload out, beside the SRAMs
+east     ``tx_sym_*``      Metal3 y 805.14 to 941.22     precoded symbols out
+east     ``rx_sym_*``      Metal3 y 41.58 to 223.86      equalized symbols in
+south    ``reg_*``         Metal2 x 379.68 to 543.84     register port (``reg_wdata`` spreads
+                                                         from x 10.08 to 1,003.68)
+south    ``scan_*``        Metal2 x 367.20 to 1,014.24   ``scan_in`` at x 1,004.64 to 1,014.24,
+                                                         ``scan_out`` at x 593.76 to 600.48
+south    clocks, resets    Metal2 x 361.44 to 844.32     ``sym_clk`` at x 844.32, ``ctl_clk`` at
                                                          x 494.88
 ======== ================= ====== ====================== =======================================
 
@@ -106,17 +106,17 @@ The block's supply pins are its TopMetal1 straps, 2.2 um wide and vertical,
 array supply is tied to ``VDD`` inside the block. The chip must cross these
 straps with its TopMetal2 straps and drop vias at every crossing.
 
-Sign-off's power figure is 71.7 mW at the slow corner and the signed-off
-period, over the workload run of the testbench: 4,000 payload words of 256-QAM at
-one word per cycle, with the transmit output looped back into the receive
-input and the LMS updater running (35.7 us). The SRAMs take 25.5 mW of it and
-the clock trees 8.3 mW. The
-static drop of 0.33% (3.93 mV) rests on horizontal TopMetal2 straps at a pitch of 200 um
-per net, ``VDD`` at y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200,
-400, 600 and 800 um from the block's lower edge, with the block fed only at
-those crossings (``scripts/power_sources.py`` writes the feed points). The
-limit of 3% per rail is the specification's for the whole supply, so a chip
-whose grid drops more above the block must take that from its own share.
+Sign-off's power figure is 71.7 mW at the typical corner (1.20 V, 25 C) and
+the signed-off period, over the workload run of the testbench: 4,000 payload
+words of 256-QAM at one word per cycle, with the transmit output looped back
+into the receive input and the LMS updater running (35.7 us). The SRAMs take
+25.5 mW of it and the clock trees 8.3 mW. The static drop of 0.33% (3.93 mV)
+rests on horizontal TopMetal2 straps at a pitch of 200 um per net, ``VDD`` at
+y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200, 400, 600 and 800 um
+from the block's lower edge, with the block fed only at those crossings
+(``scripts/power_sources.py`` writes the feed points). The limit of 3% per
+rail is the specification's for the whole supply, so a chip whose grid drops
+more above the block must take that from its own share.
 
 Resets
 ------
@@ -164,7 +164,8 @@ Antennas
 
 The abstract gives each signal pin its antenna values from the cells on the
 port net. Inputs carry the ``ANTENNAGATEAREA`` of their port buffer (0.109 to
-0.213 um2, 1.451 um2 at each clock pin), and outputs the ``ANTENNADIFFAREA``
+0.213 um2, 0.725 um2 at ``sym_rst_n`` and 1.451 um2 at each clock pin), and
+outputs the ``ANTENNADIFFAREA``
 of theirs (0.632 to 0.709 um2). The twelve ``reg_wdata`` bits that no register
 reads carry a gate area of 0. No port net has a diode inside the block. The
 chip's antenna check must count its own wire into each pin against these
@@ -174,13 +175,14 @@ What was not checked
 --------------------
 
 - The SRAMs are black boxes to DRC and LVS. Their timing rests on the kit's
-  Liberty, which gives no minimum RC view, and their behaviour in simulation
-  on the kit's model.
+  Liberty, and their behaviour in simulation on the kit's model.
 - The sign-off check of the final netlist against the RTL proves most points,
   but 139 of 13,519 compare points rest on 20,000 random cycles.
 - Equivalence (sign-off's and the project's own) is checked in functional mode
   with scan held off. Scan shift rests on the flush simulation.
-- The power figure rests on the testbench's workload and the kit's Liberty
-  power tables. Static drop is with ideal supplies at the assumed feed points.
+- The power figure rests on the testbench's workload, simulated without cell
+  delays (so glitch power is left out), and the kit's Liberty power tables at
+  the typical corner. Static drop is with ideal supplies at the assumed feed
+  points.
 - The slow and fast parasitics are one nominal extraction with scaled
   capacitance, as sign-off uses. The kit ships no separate corner rules.

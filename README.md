@@ -47,7 +47,7 @@ Figures are from the sign-off run of commit ca66162 from a clean checkout
 | outline (goal in the locked limits) | die 1,493,500 to 1,493,550 um2 | 1,496.64 x 997.92 um = 1,493,527 um2, 54.0% starting utilization, 58.3% final | ca66162, run 09 | closed, frozen |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check clean | ca66162, run 09 | closed |
 | static IR drop | 3% per rail | 0.33% (3.93 mV), fed at the TopMetal2 crossings | ca66162, run 09 | closed |
-| power on the workload | recorded | 71.7 mW at the slow corner | ca66162, run 09 | recorded |
+| power on the workload | recorded | 71.7 mW at the typical corner (testbench workload) | ca66162, run 09 | recorded |
 | cells | about 31,000, ceiling 62,000 | 32,245 synthesized (31,285 logic), 37,926 placed | ca66162, run 09 | closed |
 | tap count | 4 to 8 from trial synthesis | 5 | 69d4d17, run 01 | closed |
 | DRC and LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | ca66162, run 09 | closed |
