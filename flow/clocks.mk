@@ -10,6 +10,9 @@ CLOCK_BUILD ?= build/clocks
 CLOCK_THREADS ?= 4
 CLOCK_TIME_LIMIT ?= 600
 CLOCK_CASE ?=
+# a clock gate whose branch gets its own row, and the clock slew limit of the specification
+CLOCK_BRANCH ?=
+CLOCK_SLEW_LIMIT ?= 0.15
 CLOCK_BAD_CASE := tests/cases/clock_report_late_sram.tcl
 
 # The repair after the tree and after routing aims at 0.1 ns of hold slack on every path
@@ -30,8 +33,9 @@ define clock_report
 	  log=$(1)/clocks_$${corner}_$$mode.log; \
 	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    CLOCK_HOLD_MARGIN=$(CLOCK_HOLD_MARGIN) CLOCK_CASE=$(2) FLOW_BUILD=$(1) \
+	    CLOCK_BRANCH='$(CLOCK_BRANCH)' CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	    timeout $(CLOCK_TIME_LIMIT) nice $(call layout,scripts/clock_report.tcl,$$log); status=$$?; \
-	  grep -E '^(clock|sram|PASS|FAIL) ' $$log >> $(1)/rows.txt; \
+	  grep -E '^(clock|sram|branch|PASS|FAIL) ' $$log >> $(1)/rows.txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS $$corner $$mode:" $$log; then failed=1; \
 	    grep -q "^FAIL $$corner $$mode:" $$log || { tail -n 5 $$log; \
 	      echo "FAIL $$corner $$mode: the session ended with status $$status and no verdict (log $$log)" | tee -a $(1)/rows.txt; }; \
@@ -47,6 +51,8 @@ define clock_report
 	  echo "SRAM                               corner mode  A_CLK (ns) launch capture lead (ns) least lead (ns)  hold (ns) inputs"; \
 	  sed -n 's/^sram //p' $(1)/rows.txt; \
 	  echo; \
+	  $(if $(CLOCK_BRANCH),echo "branch                             corner mode  registers least (ns) greatest (ns) skew (ns) slew (ns) against $(CLOCK_SLEW_LIMIT)"; \
+	  sed -n 's/^branch //p' $(1)/rows.txt; echo;) \
 	  grep -E '^(PASS|FAIL) ' $(1)/rows.txt; \
 	} > $(1)/clock_report.txt; \
 	cat $(1)/clock_report.txt; [ $$failed -eq 0 ]

@@ -228,17 +228,20 @@ proc is_buffer {inst} {
   }
   return 0
 }
-# The scan data pins and ports that a net reaches, through buffers.
-proc reached {net} {
+# The scan data pins and ports that a net reaches, through buffers and inverter pairs.
+proc reached {net {inverted 0}} {
   set found {}
-  foreach bterm [$net getBTerms] { lappend found $bterm }
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] { lappend found $bterm }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
+    set inverter [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    if {[is_buffer $inst] || $inverter} {
       set out [$inst getFirstOutput]
-      if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend found {*}[reached [$out getNet]] }
-    } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend found {*}[reached [$out getNet] [expr {$inverted ^ $inverter}]] }
+    } elseif {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $iterm
     }
   }

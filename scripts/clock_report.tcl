@@ -127,6 +127,51 @@ foreach sram $srams name $sram_names {
   }
 }
 
+# A branch named by the clock gate that starts it: arrival at each register behind it, and the
+# slew at those clock pins and at its buffers' inputs against the clock slew limit.
+if {[info exists ::env(CLOCK_BRANCH)] && $::env(CLOCK_BRANCH) ne ""} {
+  set slew_limit $::env(CLOCK_SLEW_LIMIT)
+  set block [ord::get_db_block]
+  set gate [$block findInst $::env(CLOCK_BRANCH)]
+  if {$gate eq "NULL"} {
+    error "no clock gate $::env(CLOCK_BRANCH)"
+  }
+  set sinks {}
+  set inputs {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [get_pins "[string map {\\ ""} [exactly [$inst getName]]]/[[$iterm getMTerm] getName]"]
+      lappend inputs $pin
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "the branch of $::env(CLOCK_BRANCH) reaches no register"
+  }
+  set times [lmap pin $sinks {arrival $pin}]
+  set slew 0.0
+  foreach pin $inputs {
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value]} { error "no slew at [get_full_name $pin]" }
+    set slew [expr {max($slew, $value)}]
+  }
+  set least [tcl::mathfunc::min {*}$times]
+  set greatest [tcl::mathfunc::max {*}$times]
+  puts [format "branch %-34s %-6s %-5s %9d %10.3f %13.3f %9.3f %10.3f" $::env(CLOCK_BRANCH) $corner $mode \
+    [llength $sinks] $least $greatest [expr {$greatest - $least}] $slew]
+  if {$slew > $slew_limit} {
+    lappend failures [format "%s: clock slew %.3f ns in its branch, over the %.3f ns limit" $::env(CLOCK_BRANCH) $slew $slew_limit]
+  }
+}
+
 # verdict
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL $corner $mode: $failure" }

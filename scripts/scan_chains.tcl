@@ -33,25 +33,31 @@ proc is_buffer {inst} {
   return 0
 }
 
-# scan loads of a net through buffers: SCD pins and scan outputs
+proc is_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+
+# scan loads of a net through buffers and inverter pairs: SCD pins and scan outputs
 proc scan_loads {net} {
   set loads {}
-  set pending [list $net]
+  set pending [list $net 0]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
-        lappend loads [list flop $inst]
-      } elseif {[is_buffer $inst]} {
+        if {!$inverted} { lappend loads [list flop $inst] }
+      } elseif {[is_buffer $inst] || [is_inverter $inst]} {
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet] [expr {$inverted ^ [is_inverter $inst]}]
+          }
         }
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend loads [list port [$bterm getName]] }
+      if {!$inverted && [string match scan_out* [$bterm getName]]} { lappend loads [list port [$bterm getName]] }
     }
   }
   return $loads
