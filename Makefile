@@ -13,11 +13,12 @@ include flow/clocks.mk
 -include tools/equiv.mk
 include tools/sim.mk
 include tools/scan.mk
+include eco/eco.mk
 
-.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff release
+.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0
 
-# Everything that runs on each landing.
-ci: ci-signoff ci-flow equiv early
+# Everything that runs on each landing, for release 1.0 and the sources of the 1.1 ECO.
+ci: ci-signoff ci-flow equiv early eco-source-checks
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
@@ -38,17 +39,24 @@ early: ci-flow
 sim: bench-runs
 unit: precoder-unit
 
-# Full sign-off of the routed design, then our own checks of the final netlist (a flush
+# Full sign-off of the routed 1.0 design, then our own checks of the final netlist (a flush
 # through every scan chain and the four-state reset check) and reports on the layout: the clock
-# trees with sign-off's parasitics, and the global-route headroom after the tree.
+# trees with sign-off's parasitics, and the global-route headroom after the tree. Then the 1.1
+# ECO on that layout, its sign-off and the same checks (eco/eco.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: signoff-1.0
+	$(MAKE) --no-print-directory eco-signoff
+
+signoff-1.0: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory scan-shift reset-xcheck SCAN_CHECKPOINT=$(FLOW_BUILD)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics
 	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
 
-# The release bars on the same build, once sign-off has passed
+# The release bars on the same build, once sign-off has passed: release 1.1, or 1.0 on its own
 release:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
+
+release-1.0:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_1.0

@@ -1,0 +1,71 @@
+# Release 1.1: the receive symbol count, built as an ECO on the routed database of release 1.0
+
+ifndef FLOW_COMMON
+$(error eco/eco.mk must be included after flow/flow.mk)
+endif
+
+BASE_BUILD := build/flow
+ECO_BUILD := build/eco
+ECO_PATCH := eco/rx_count.patch
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_SOURCES)/design.json
+ECO_CONFIG := signoff/thp_codec_rx_count.toml
+ECO_SIGNOFF := $(SIGNOFF_OUT)/eco
+ECO_SCRIPTS := eco/rx_count_place.tcl eco/spef_without.py $(FLOW_COMMON)
+
+# Sign-off's extraction of the 1.0 layout, which the repair round of the ECO reads.
+BASE_PARASITICS := $(SIGNOFF_OUT)/base/parasitics
+BASE_SPEF := $(BASE_PARASITICS)/slow_1p08V_125C.spef $(BASE_PARASITICS)/fast_1p32V_m40C.spef
+
+# the patched sources' file lists, read when a recipe runs
+eco_files = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(ECO_DESIGN))
+
+.PHONY: eco eco-sources eco-stages eco-source-checks eco-signoff eco-report
+
+# The 1.0 layout first, then the ECO's stages in a make of their own with the ECO's build folder.
+eco: gds $(BASE_SPEF) eco-sources
+	$(MAKE) --no-print-directory eco-stages FLOW_BUILD=$(ECO_BUILD)
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(ECO_PATCH) $(ECO_SOURCES)
+
+$(BASE_SPEF) &: $(FINAL_DEF)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_OUT)/base
+	@for spef in $(BASE_SPEF); do [ -s $$spef ] || { echo "eco: sign-off wrote no $$spef"; exit 1; }; done
+	@touch $(BASE_SPEF)
+
+# Only with FLOW_BUILD set to the ECO's folder: synthesis of the patched RTL, the cones of the new
+# registers, the edits and repair on the 1.0 database, the incremental route, the final database
+# and the GDS, then the flow's own timing, floorplan check and record of the result.
+ECO_CONE := $(FLOW_BUILD)/cone.tcl
+ECO_PLACE_INPUTS := $(BASE_BUILD)/final.odb $(ECO_CONE) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(BASE_SPEF)
+
+eco-stages:
+	$(MAKE) --no-print-directory synth RTL_FILES="$(call eco_files,d["files"])"
+	@mkdir -p $(FLOW_LOGS)
+	python3 eco/cone.py $(BASE_BUILD)/results/synth.v $(SYNTH_NETLIST) $(ECO_CONE).part > $(FLOW_LOGS)/cone.log
+	@if cmp -s $(ECO_CONE).part $(ECO_CONE); then rm $(ECO_CONE).part; else mv $(ECO_CONE).part $(ECO_CONE); fi
+	@cat $(FLOW_LOGS)/cone.log
+	$(call run_stage,eco_place,$(ECO_PLACE_INPUTS),$(FLOW_BUILD)/eco_place.odb,cp $(BASE_BUILD)/final.odb $(FLOW_BUILD)/base.odb && \
+	  ECO_CONE=$(ECO_CONE) ECO_SPEF_DIR=$(BASE_PARASITICS) $(call layout,eco/rx_count_place.tcl,$(FLOW_LOGS)/eco_place.log))
+	$(call run_stage,route,$(FLOW_BUILD)/eco_place.odb eco/rx_count_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/route.def,$(call layout,eco/rx_count_route.tcl,$(FLOW_LOGS)/route.log))
+	$(call run_stage,final,$(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON),$(FINAL_DEF),$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log))
+	$(call run_stage,gds,$(FINAL_DEF) flow/gds.py $(GDS_INPUTS),$(FINAL_GDS),$(call stream,flow/gds.py,$(GDS_ARGUMENTS),$(FLOW_LOGS)/gds.log))
+	$(MAKE) --no-print-directory flow-timing flow-check flow-record CHECKPOINT=final
+	@grep -h '^eco' $(FLOW_BUILD)/reports/eco_place.txt $(FLOW_LOGS)/route.log
+
+# The ECO's sign-off checks of the sources, beside those of 1.0 in CI
+ECO_CI_CHECKS ?= design,bench,mutants,coverage
+eco-source-checks: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_CI_CHECKS) --out $(SIGNOFF_OUT)/eco_ci
+
+# Sign-off of 1.1 and our own checks on its layout
+eco-signoff: eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory scan-shift reset-xcheck SCAN_CHECKPOINT=$(ECO_BUILD)/final.odb \
+	  SCAN_BUILD=build/scansim_eco SCAN_SYNTH_NETLIST=$(ECO_BUILD)/results/synth.v
+	$(MAKE) --no-print-directory clock-report CLOCK_CHECKPOINT=$(ECO_BUILD)/final.odb \
+	  CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CLOCK_BUILD=build/clocks_eco CLOCK_BRANCH=u_reg_file.u_rx_count_gate.u_cell
+	$(MAKE) --no-print-directory route-margin FLOW_BUILD=$(ECO_BUILD) MARGIN_STAGE=eco_place

@@ -1,0 +1,930 @@
+# Release 1.1 ECO on the routed 1.0 database: the receive symbol counter, placed and repaired
+
+set eco_dir [file dirname [info script]]
+source [file join $eco_dir .. flow common.tcl]
+source $::env(ECO_CONE)
+
+set leaf_fanout 8
+set fanout_limit 8
+set tree_buffer sg13g2_buf_2
+set clock_leaf_buffer sg13g2_buf_4
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.1
+set setup_margin 0.3
+set window_half_um 45
+set prefix eco_rx_count
+set report [open $build/reports/eco_place.txt w]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+}
+
+open_scenes base
+set block [ord::get_db_block]
+
+# The global router follows every edit from here on, so that only changed nets get new routes.
+routing_adjustments
+global_route -start_incremental
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# names as the netlists spell them, without the database's escapes
+proc plain {name} { string map {\\ ""} $name }
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [plain [$inst getName]] $inst
+}
+
+proc find_inst {name} {
+  if {![dict exists $::by_name $name]} {
+    error "no instance $name in the base database"
+  }
+  dict get $::by_name $name
+}
+
+# A register by its RTL name, whatever suffix synthesis gave its cell. Repair may have cloned it
+# under a longer name.
+proc register {name} {
+  set found {}
+  foreach key [dict keys $::by_name] {
+    if {[string first "$name\$" $key] == 0} { lappend found $key }
+  }
+  if {![llength $found]} {
+    error "no register $name"
+  }
+  find_inst [lindex [lsort -command {apply {{a b} {expr {[string length $a] - [string length $b]}}}} $found] 0]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+  }
+  return $count
+}
+
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Every net that carries the signal of NET: up to the root through plain buffers, then down
+# through all of them.
+proc signal_nets {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+        set out [[$inst getFirstOutput] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+    }
+  }
+  return $nets
+}
+
+# The place of a net's driver, or of its port.
+proc net_point {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} { return [center [$driver getInst]] }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Of the nets that carry one signal, the nearest to POINT with room for NEEDED more loads. A
+# port's own net keeps its single port buffer.
+proc net_with_room {nets point needed} {
+  set best ""
+  set least inf
+  foreach net $nets {
+    if {[llength [$net getBTerms]]} continue
+    if {[load_count $net] + $needed > $::fanout_limit} continue
+    set gap [distance [net_point $net] $point]
+    if {$gap < $least} {
+      set least $gap
+      set best $net
+    }
+  }
+  return $best
+}
+
+set new_count 0
+proc new_name {} {
+  incr ::new_count
+  return "${::prefix}_$::new_count"
+}
+
+proc new_inst {master name point} {
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} { error "no master $master" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  if {$inst eq "NULL"} { error "could not create $name" }
+  $inst setLocation [lindex $point 0] [lindex $point 1]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set new_nets {}
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} { error "could not create net $name" }
+  lappend ::new_nets $net
+  return $net
+}
+
+proc mean_point {points} {
+  set count [llength $points]
+  list [expr {round([::tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double($count))}] \
+    [expr {round([::tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double($count))}]
+}
+
+proc region_of {point} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[lindex $point 0] >= [$box xMin] && [lindex $point 0] < [$box xMax] &&
+          [lindex $point 1] >= [$box yMin] && [lindex $point 1] < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
+
+# The counter goes to the emptiest window of 60 um near the read-data register, within the south
+# region, where the fill shows free sites.
+proc free_target {near reach_um window_um} {
+  set tile [expr {round(10 * $::dbu)}]
+  set free [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict incr free "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]" [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / 1000}]
+  }
+  set group [region_of $near]
+  set span [expr {round($window_um * $::dbu / 2 / $tile)}]
+  set reach [expr {round($reach_um * $::dbu / $tile)}]
+  lassign $near x0 y0
+  set best $near
+  set most -1
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      set point [list [expr {$x0 + $dx * $tile}] [expr {$y0 + $dy * $tile}]]
+      if {[region_of $point] ne $group} continue
+      set area 0
+      for {set tx [expr {[lindex $point 0] / $tile - $span}]} {$tx < [lindex $point 0] / $tile + $span} {incr tx} {
+        for {set ty [expr {[lindex $point 1] / $tile - $span}]} {$ty < [lindex $point 1] / $tile + $span} {incr ty} {
+          if {[dict exists $free "$tx,$ty"]} { incr area [dict get $free "$tx,$ty"] }
+        }
+      }
+      # a window at the edge of the reach counts 10% less
+      set score [expr {$area - 0.1 * $area * hypot($dx, $dy) / $reach}]
+      if {$score > $most} {
+        set most $score
+        set best $point
+      }
+    }
+  }
+  return $best
+}
+
+set decode_point [mean_point [lmap bit {0 8 16 24 31} { center [register u_reg_file.read_data\[$bit\]] }]]
+set target [free_target $decode_point 150 60]
+note "eco: target [ord::dbu_to_microns [lindex $target 0]] [ord::dbu_to_microns [lindex $target 1]] um"
+
+# 1. Cells of the cones. Registers become their scan twins and keep their names, as does the
+# clock gate; other cells and nets take the ECO's names. Boundary signals are collected for the
+# fanout step.
+set created {}
+set cone_logic {}
+set net_map [dict create]
+set boundary [dict create]
+set new_registers {}
+foreach entry $cone_cells {
+  lassign $entry master name pins
+  if {[dict exists $scan_equivalents $master]} {
+    set master [dict get $scan_equivalents $master]
+    set inst [new_inst $master [escaped $name] $target]
+    lappend new_registers $inst
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    set inst [new_inst $master [escaped $name] $target]
+    set clock_gate $inst
+  } else {
+    set inst [new_inst $master [new_name] $target]
+    lappend cone_logic $inst
+  }
+  lappend created $inst
+  foreach {pin signal} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "$master has no pin $pin" }
+    if {[lindex $signal 0] eq "net"} {
+      set key [lindex $signal 1]
+      if {![dict exists $net_map $key]} {
+        set net_name [expr {[regexp {^u_reg_file\.rx_count\[\d+\]$} $key] ? [escaped $key] : "${prefix}_net_[dict size $net_map]"}]
+        dict set net_map $key [new_net $net_name]
+      }
+      $iterm connect [dict get $net_map $key]
+    } else {
+      dict lappend boundary [list {*}$signal] $iterm
+    }
+  }
+}
+note "eco: [llength $created] cells from the cones, [llength $new_registers] registers"
+if {[llength $new_registers] != 32} { error "expected 32 new registers" }
+
+# scan pins of the new flops: enable from scan_en, data from the chains (step 5)
+foreach flop $new_registers {
+  dict lappend boundary {port scan_en} [$flop findITerm SCE]
+}
+
+# the counter bits by index
+set count_nets [dict create]
+foreach flop $new_registers {
+  regexp {rx_count\\?\[(\d+)\\?\]} [$flop getName] -> bit
+  dict set count_nets $bit [[$flop findITerm Q] getNet]
+}
+
+# 2. Read-data patch. Address 0x08 reads 0 in 1.0, so each read-data bit takes the count bit
+# ORed in on a read of 0x08. On a read of 0x00 the version field goes from 0x01 to 0x02.
+proc patch_cell {master pins {point ""}} {
+  if {$point eq ""} { set point $::decode_point }
+  set inst [new_inst $master [new_name] $point]
+  lappend ::created $inst
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+proc patch_net {} { new_net "${::prefix}_net_p[incr ::patch_nets]" }
+set patch_nets 0
+
+set address_signal [dict create]
+foreach bit {0 1 2 3 4 5 6 7} {
+  dict set address_signal $bit [list q [plain [[register u_reg_port.held_address\[$bit\]] getName]]]
+}
+set write_signal [list q [plain [[register u_reg_port.held_write] getName]]]
+
+# address decode, each held bit joining the boundary
+set address_high_zero [patch_net]
+set inst [patch_cell sg13g2_nor4_1 [list Y $address_high_zero]]
+foreach pin {A B C D} bit {7 6 5 4} { dict lappend boundary [dict get $address_signal $bit] [$inst findITerm $pin] }
+set address_low_read [patch_net]
+set inst [patch_cell sg13g2_nor4_1 [list Y $address_low_read]]
+foreach pin {A B C} bit {2 1 0} { dict lappend boundary [dict get $address_signal $bit] [$inst findITerm $pin] }
+dict lappend boundary $write_signal [$inst findITerm D]
+set read_low_page [patch_net]
+patch_cell sg13g2_and2_1 [list A $address_high_zero B $address_low_read X $read_low_page]
+set read_count [patch_net]
+set inst [patch_cell sg13g2_and2_1 [list A $read_low_page X $read_count]]
+dict lappend boundary [dict get $address_signal 3] [$inst findITerm B]
+set read_id [patch_net]
+set inst [patch_cell sg13g2_nor2b_1 [list B_N $read_low_page Y $read_id]]
+dict lappend boundary [dict get $address_signal 3] [$inst findITerm A]
+
+# one cell a bit in front of the read-data register
+set read_count_loads {}
+set read_id_loads {}
+set patched_bits 0
+for {set bit 0} {$bit < 32} {incr bit} {
+  set flop [register u_reg_file.read_data\[$bit\]]
+  set data [$flop findITerm D]
+  set old [$data getNet]
+  $data disconnect
+  set merged [patch_net]
+  if {$bit == 9} {
+    set with_id [patch_net]
+    set inst [patch_cell sg13g2_or2_1 [list A $old X $with_id] [center $flop]]
+    lappend read_id_loads [$inst findITerm B]
+    set old $with_id
+  }
+  set inst [patch_cell sg13g2_a21o_1 [list A2 [dict get $count_nets $bit] B1 $old X $merged] [center $flop]]
+  lappend read_count_loads [$inst findITerm A1]
+  if {$bit == 8} {
+    set cleared [patch_net]
+    set inst [patch_cell sg13g2_nor2b_1 [list B_N $merged Y $cleared] [center $flop]]
+    lappend read_id_loads [$inst findITerm A]
+    set merged $cleared
+  }
+  $data connect $merged
+  incr patched_bits
+}
+note "eco: $patched_bits read-data bits patched"
+
+# 3. Placement in free sites. The fill inside a window round the new cells comes out, every 1.0
+# cell is fixed, and the legalizer takes the new cells to the nearest free sites. Fill that no
+# new cell covers goes back afterwards under its old name and place.
+proc is_fill {inst} {
+  string match sg13g2_fill_* [[$inst getMaster] getName]
+}
+
+set removed_fill {}
+proc clear_window {insts {half_um ""}} {
+  if {$half_um eq ""} { set half_um $::window_half_um }
+  set half [expr {round($half_um * $::dbu)}]
+  set bucket [expr {round(50 * $::dbu)}]
+  set windows [dict create]
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    for {set bx [expr {([lindex $box 0]) / $bucket}]} {$bx <= [lindex $box 2] / $bucket} {incr bx} {
+      for {set by [expr {([lindex $box 1]) / $bucket}]} {$by <= [lindex $box 3] / $bucket} {incr by} {
+        dict lappend windows "$bx,$by" $box
+      }
+    }
+  }
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![is_fill $inst]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+    if {![dict exists $windows $key]} continue
+    set inside 0
+    foreach window [dict get $windows $key] {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} continue
+    lappend ::removed_fill [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    incr count
+  }
+  return $count
+}
+
+proc legalize {insts} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $insts $inst] >= 0} continue
+    if {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  foreach inst $insts {
+    set group [region_of [center $inst]]
+    if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $group} { [$inst getGroup] removeInst $inst }
+    if {$group ne "" && [$inst getGroup] eq "NULL"} { $group addInst $inst }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach inst $insts { $inst setPlacementStatus FIRM }
+}
+
+# Starting places: the counter bits in a block of four columns by bit, and every other cell of
+# the cones moved a few times to the middle of the cells that it connects to.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach flop $new_registers {
+  regexp {rx_count\\?\[(\d+)\\?\]} [$flop getName] -> bit
+  $flop setLocation [expr {[lindex $target 0] + round((($bit / 8) - 1.5) * 14 * $dbu)}] \
+    [expr {[lindex $target 1] + round((($bit % 8) - 3.5) * 2 * $row_height)}]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $cone_logic {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} { lappend points [center [$other getInst]] }
+      }
+    }
+    if {[llength $points]} {
+      lassign [mean_point $points] x y
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    }
+  }
+}
+
+note "eco: [clear_window $created] fill cells cleared round the new cells"
+legalize $created
+
+# 4. Fanout. Loads of one signal are split into groups of at most eight by halving along the
+# longer side, each group behind a buffer at its middle, until one net with room takes them all.
+proc load_point {iterm} { center [$iterm getInst] }
+
+proc split_loads {loads} {
+  if {[llength $loads] <= $::fanout_limit} { return [list $loads] }
+  set xs [lmap iterm $loads {lindex [load_point $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [load_point $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [load_point $a] $axis] - [lindex [load_point $b] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]
+}
+
+set added_buffers {}
+proc connect_loads {nets loads cell} {
+  set point [mean_point [lmap iterm $loads {load_point $iterm}]]
+  set net [net_with_room $nets $point [llength $loads]]
+  if {$net ne ""} {
+    foreach iterm $loads { $iterm connect $net }
+    return
+  }
+  set inputs {}
+  foreach group [split_loads $loads] {
+    set buffer [new_inst $cell [new_name] [mean_point [lmap iterm $group {load_point $iterm}]]]
+    lappend ::added_buffers $buffer
+    set out [new_net "[$buffer getName]_net"]
+    [$buffer getFirstOutput] connect $out
+    foreach iterm $group { $iterm connect $out }
+    lappend inputs [$buffer findITerm A]
+  }
+  connect_loads $nets $inputs $cell
+}
+
+# boundary signals of 1.0
+proc anchor_net {signal} {
+  lassign $signal kind name pin
+  switch $kind {
+    q { return [[[find_inst $name] findITerm Q] getNet] }
+    pin { return [[[find_inst $name] findITerm $pin] getNet] }
+    port { return [[$::block findBTerm $name] getNet] }
+    default { error "no anchor of kind $kind" }
+  }
+}
+
+# The gate hangs on the nearest sym_clk leaf with room: a net of the tree that drives registers.
+set clock_pin [dict get $boundary {clock sym_clk}]
+dict unset boundary {clock sym_clk}
+set leaves {}
+foreach net [signal_nets [[$block findBTerm sym_clk] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $net
+      break
+    }
+  }
+}
+set leaf [net_with_room $leaves [center $clock_gate] [llength $clock_pin]]
+if {$leaf eq ""} { error "no sym_clk leaf with room for the clock gate" }
+foreach iterm $clock_pin { $iterm connect $leaf }
+note "eco: clock gate on leaf [$leaf getName], now [load_count $leaf] loads"
+
+# The gate's own leaves take eight bits each in order. The carry runs from the low bits to the
+# high ones through some 30 gates, so the leaves of the upper bytes are fed through one more
+# buffer each, the top byte's through two: their later edges give the longest paths of the
+# incrementer that much more time. A path from the upper bytes goes only to the upper bytes, to
+# the read-data register and to the next scan flop.
+set skew_depths {0 0 1 2}
+set clock_root_buffer sg13g2_buf_8
+set gated [[$clock_gate findITerm GCLK] getNet]
+set by_bit [lsort -command {apply {{a b} {
+  regexp {\[(\d+)\\?\]} [$a getName] -> x
+  regexp {\[(\d+)\\?\]} [$b getName] -> y
+  expr {$x - $y}
+}}} $new_registers]
+foreach flop $by_bit { [$flop findITerm CLK] disconnect }
+
+# The gate has the drive of a size-1 cell, so it drives one strong buffer beside it, and that
+# buffer the branch.
+set root_buffer [new_inst $clock_root_buffer [new_name] [center $clock_gate]]
+set root_net [new_net "[$root_buffer getName]_net"]
+[$root_buffer findITerm A] connect $gated
+[$root_buffer getFirstOutput] connect $root_net
+set clock_buffers [list $root_buffer]
+set skew_source [dict create 0 $root_net]
+foreach depth $skew_depths first [lsearch -all [lrepeat [llength $skew_depths] x] x] {
+  set group [lrange $by_bit [expr {$first * $leaf_fanout}] [expr {($first + 1) * $leaf_fanout - 1}]]
+  set point [mean_point [lmap flop $group {center $flop}]]
+  for {set level 1} {$level <= $depth} {incr level} {
+    if {[dict exists $skew_source $level]} continue
+    set skew_buffer [new_inst $clock_leaf_buffer [new_name] $point]
+    set skew_net [new_net "[$skew_buffer getName]_net"]
+    [$skew_buffer findITerm A] connect [dict get $skew_source [expr {$level - 1}]]
+    [$skew_buffer getFirstOutput] connect $skew_net
+    dict set skew_source $level $skew_net
+    lappend clock_buffers $skew_buffer
+  }
+  set leaf_buffer [new_inst $clock_leaf_buffer [new_name] $point]
+  set leaf_net [new_net "[$leaf_buffer getName]_net"]
+  [$leaf_buffer findITerm A] connect [dict get $skew_source $depth]
+  [$leaf_buffer getFirstOutput] connect $leaf_net
+  foreach flop $group { [$flop findITerm CLK] connect $leaf_net }
+  lappend clock_buffers $leaf_buffer
+}
+if {[llength $by_bit] != $leaf_fanout * [llength $skew_depths]} { error "the counter's leaves do not take every bit" }
+lappend added_buffers {*}$clock_buffers
+note "eco: [llength $clock_buffers] clock buffers under the gate, the leaves of the upper bytes [join [lrange $skew_depths 2 end] { and }] buffers later than the others"
+
+dict for {signal loads} $boundary {
+  set before [llength $added_buffers]
+  connect_loads [signal_nets [anchor_net $signal]] $loads $tree_buffer
+  note "eco: [llength $loads] loads of [join $signal /] through [expr {[llength $added_buffers] - $before}] buffers"
+}
+
+# new nets over the limit: the read select of 0x08
+foreach net [list $read_count $read_id] loads [list $read_count_loads $read_id_loads] {
+  set before [llength $added_buffers]
+  connect_loads [list $net] $loads $tree_buffer
+  note "eco: [llength $loads] loads of [$net getName] through [expr {[llength $added_buffers] - $before}] buffers"
+}
+
+# 5. Scan. The new flops are spread over the sym_clk chains so that all seven end within one
+# flop of each other. Each group goes into its chain at the link whose detour is shortest.
+proc is_scan_flop {inst} { string match sg13g2_sdf* [[$inst getMaster] getName] }
+
+# A chain from its scan input, as a list of scan data pins.
+proc trace_chain {index} {
+  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  set pins {}
+  while {1} {
+    set next ""
+    set pending [list $net]
+    while {[llength $pending] && $next eq ""} {
+      set pending [lassign $pending current]
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+          set next $iterm
+          break
+        }
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+          set out [[$inst getFirstOutput] getNet]
+          if {$out ne "NULL"} { lappend pending $out }
+        }
+      }
+    }
+    if {$next eq ""} break
+    if {[llength $pins] > 5000} { error "chain $index does not end" }
+    lappend pins $next
+    set net [[[$next getInst] findITerm Q] getNet]
+  }
+  return $pins
+}
+
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A synchronizer's output keeps its single load, so no group goes in after one.
+set synchronizer_pattern {*sync*}
+
+set chains {}
+for {set index 0} {$index < 8} {incr index} {
+  set pins [trace_chain $index]
+  if {[clock_port_of [[[lindex $pins 0] getInst] findITerm CLK]] eq "sym_clk"} {
+    lappend chains [list $index $pins]
+  }
+}
+set chain_count [llength $chains]
+if {$chain_count != 7} { error "found $chain_count sym_clk chains, expected 7" }
+set total [expr {[llength $new_registers] + [::tcl::mathop::+ {*}[lmap chain $chains {llength [lindex $chain 1]}]]}]
+set base_length [expr {$total / $chain_count}]
+set longer [expr {$total % $chain_count}]
+
+# the longest chains now get the extra flop, and the chains take the flops west to east
+set by_length [lsort -command {apply {{a b} {
+  set order [expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}]
+  expr {$order != 0 ? $order : [lindex $a 0] - [lindex $b 0]}
+}}} $chains]
+set wanted [dict create]
+foreach chain $by_length {
+  dict set wanted [lindex $chain 0] [expr {$base_length + ($longer > 0 ? 1 : 0) - [llength [lindex $chain 1]]}]
+  incr longer -1
+}
+proc chain_x {chain} {
+  set xs [lmap pin [lindex $chain 1] {lindex [center [$pin getInst]] 0}]
+  expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs])}
+}
+set west_to_east [lsort -command {apply {{a b} {expr {[chain_x $a] < [chain_x $b] ? -1 : 1}}}} $chains]
+set flops_by_x [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $new_registers]
+
+# A scan link longer than a few tens of microns gets buffers of its own, one at the driving end
+# so that the 1.0 net or the counter bit sees only a short stub, and one every 250 um after it.
+set bridge_cell sg13g2_buf_2
+set bridge_shortest_um 30
+set bridge_segment_um 250
+proc bridge {net from to} {
+  set length [distance $from $to]
+  if {$length < $::bridge_shortest_um * $::dbu} { return $net }
+  set count [expr {int(ceil($length / ($::bridge_segment_um * $::dbu)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set point [list [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $step / double($count))}] \
+      [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $step / double($count))}]]
+    set buffer [new_inst $::bridge_cell [new_name] $point]
+    lappend ::added_buffers $buffer
+    [$buffer findITerm A] connect $net
+    set net [new_net "[$buffer getName]_net"]
+    [$buffer getFirstOutput] connect $net
+  }
+  return $net
+}
+
+set first 0
+set scan_links {}
+foreach chain $west_to_east {
+  lassign $chain index pins
+  set count [dict get $wanted $index]
+  if {$count < 0} { error "chain $index is longer than the balance allows" }
+  if {$count == 0} continue
+  set group [lsort -command {apply {{a b} {expr {[lindex [center $a] 1] - [lindex [center $b] 1]}}}} \
+    [lrange $flops_by_x $first [expr {$first + $count - 1}]]]
+  incr first $count
+
+  # the link A -> B with the shortest detour through the group
+  set head [center [lindex $group 0]]
+  set tail [center [lindex $group end]]
+  set best ""
+  set least inf
+  for {set at 1} {$at < [llength $pins]} {incr at} {
+    set from [center [[lindex $pins [expr {$at - 1}]] getInst]]
+    set to [center [[lindex $pins $at] getInst]]
+    set detour [expr {[distance $from $head] + [distance $tail $to] - [distance $from $to]}]
+    if {[string match $::synchronizer_pattern [[[lindex $pins [expr {$at - 1}]] getInst] getName]]} continue
+    if {$detour < $least} {
+      set least $detour
+      set best $at
+    }
+  }
+  set link [lindex $pins $best]
+  set net [$link getNet]
+  $link disconnect
+  set net [bridge $net [net_point $net] $head]
+  foreach flop $group {
+    [$flop findITerm SCD] connect $net
+    set net [[$flop findITerm Q] getNet]
+  }
+  $link connect [bridge $net $tail [center [$link getInst]]]
+  lappend scan_links [[lindex $group 0] findITerm SCD] $link
+  note [format "eco: chain %d takes %d flops after %s, %d long, detour %.0f um" $index $count \
+    [plain [[[lindex $pins [expr {$best - 1}]] getInst] getName]] [expr {[llength $pins] + $count}] [ord::dbu_to_microns $least]]
+}
+if {$first != [llength $new_registers]} { error "only $first of [llength $new_registers] new flops went into chains" }
+
+note "eco: [clear_window $added_buffers 10] fill cells cleared round the buffers"
+legalize $added_buffers
+
+# 6. Timing of the new and touched paths, and delay cells where hold is short. The new flops are
+# clocked after the gate and their own leaves, so the link from an earlier chain flop into the
+# first of them is the path to watch. Sign-off's parasitics stand for every unchanged net when
+# ECO_SPEF_DIR names them; new and touched nets are estimated from the placement.
+proc endpoint_pins {} {
+  set pins {}
+  foreach flop $::new_registers {
+    foreach pin {D SCD SCE RESET_B} { lappend pins [$flop findITerm $pin] }
+  }
+  foreach pin {GATE SCE} { lappend pins [$::clock_gate findITerm $pin] }
+  for {set bit 0} {$bit < 32} {incr bit} { lappend pins [[register u_reg_file.read_data\[$bit\]] findITerm D] }
+  foreach {- link} $::scan_links { lappend pins $link }
+  return $pins
+}
+
+proc sta_pin {iterm} {
+  get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# The nets on new cells' pins changed, so they keep the estimate, and every other net takes
+# sign-off's extraction of 1.0 at its corner.
+proc annotate {} {
+  global build
+  estimate_parasitics -placement
+  if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} return
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::by_name [plain [$inst getName]]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] 1 }
+    }
+  }
+  set listing [open $build/reports/eco_estimated_nets.txt w]
+  puts $listing [join [dict keys $changed] \n]
+  close $listing
+  foreach corner {slow fast} {
+    set spef [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+    exec python3 $::eco_dir/spef_without.py $spef $build/reports/eco_estimated_nets.txt $build/eco_$corner.spef
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner $build/eco_$corner.spef
+    }
+  }
+}
+
+# worst hold and setup slack of each pin over both modes and corners
+proc pin_slacks {pins} {
+  set slacks [dict create]
+  foreach mode {func shift} {
+    set_mode $mode
+    if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+    foreach iterm $pins {
+      set pin [sta_pin $iterm]
+      foreach {kind property} {hold slack_min setup slack_max} {
+        set slack [get_property $pin $property]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        set key [list $iterm $kind]
+        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} { dict set slacks $key $slack }
+      }
+    }
+  }
+  set_mode func
+  return $slacks
+}
+
+proc worst {slacks kind} {
+  set least inf
+  dict for {key slack} $slacks {
+    if {[lindex $key 1] eq $kind} { set least [expr {min($least, $slack)}] }
+  }
+  return $least
+}
+
+# One repair round for setup and hold, with every 1.0 cell and net held, so that only new cells
+# are sized and only new nets buffered. Cells that the repair adds take the ECO's names.
+set known [dict create]
+foreach inst [concat $created $added_buffers] { dict set known $inst new }
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $known $inst]} continue
+  dict set known $inst base
+  lappend held_insts $inst
+}
+set fresh [dict create]
+foreach net $new_nets { dict set fresh $net 1 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $fresh $net]} { lappend held_nets $net }
+}
+foreach inst $held_insts { $inst setDoNotTouch 1 }
+foreach net $held_nets { $net setDoNotTouch 1 }
+annotate
+set slacks [pin_slacks [endpoint_pins]]
+note [format "eco: before repair, new and touched endpoints: setup %.3f ns, hold %.3f ns" [worst $slacks setup] [worst $slacks hold]]
+set_opt_config -area_per_period 30 -close_reachable 1
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $known $inst]} continue
+  $inst rename [new_name]
+  lappend repair_cells $inst
+}
+
+note "eco: repair added [llength $repair_cells] cells"
+note "eco: [clear_window $repair_cells 10] fill cells cleared round them"
+legalize [concat $created $added_buffers $repair_cells]
+annotate
+set slacks [pin_slacks [endpoint_pins]]
+note [format "eco: after repair: setup %.3f ns, hold %.3f ns" [worst $slacks setup] [worst $slacks hold]]
+
+# Hold repair leaves pins on held 1.0 nets, such as a chain link that joins the counter without a
+# buffer of its own: a delay cell goes in front of each such pin.
+set hold_cells {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  dict for {key slack} $slacks {
+    lassign $key iterm kind
+    if {$kind eq "hold" && $slack < $hold_margin} { lappend short $iterm }
+  }
+  if {![llength $short]} break
+  set inserted {}
+  foreach iterm $short {
+    set name [new_name]
+    set point [center [$iterm getInst]]
+    set cell [insert_buffer -buffer_cell $hold_cell -load_pins [list [sta_pin $iterm]] -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]]
+    lappend inserted [$block findInst [get_full_name $cell]]
+  }
+  lappend hold_cells {*}$inserted
+  note "eco: hold round $round, [llength $inserted] delay cells, [clear_window $inserted 10] fill cells cleared"
+  legalize $inserted
+  annotate
+  set slacks [pin_slacks [endpoint_pins]]
+  note [format "eco: after hold round %d: setup %.3f ns, hold %.3f ns" $round [worst $slacks setup] [worst $slacks hold]]
+}
+set hold_cells [concat $repair_cells $hold_cells]
+set listed [dict create setup 0 hold 0]
+foreach key [lsort -command {apply {{a b} {expr {[dict get $::slacks $a] < [dict get $::slacks $b] ? -1 : 1}}}} [dict keys $slacks]] {
+  lassign $key iterm kind
+  if {[dict incr listed $kind] > 4} continue
+  note [format "eco: %s slack %.3f ns at %s/%s" $kind [dict get $slacks $key] [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]
+}
+if {[worst $slacks hold] < 0 || [worst $slacks setup] < 0} {
+  dict for {key slack} $slacks {
+    lassign $key iterm kind
+    if {$slack == [worst $slacks $kind] && $slack < $setup_margin} {
+      report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -to [sta_pin $iterm] -fields {slew cap fanout}
+    }
+  }
+  error "new and touched endpoints miss timing after the hold rounds"
+}
+
+# 7. Fill back where no new cell stands, under its old name and place, then new fill in the rest.
+set new_cells [concat $created $added_buffers $hold_cells]
+set restored 0
+set replaced {}
+foreach entry $removed_fill {
+  lassign $entry name master x y orient
+  set cell [$db findMaster $master]
+  set x2 [expr {$x + [$cell getWidth]}]
+  set y2 [expr {$y + [$cell getHeight]}]
+  set covered 0
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x2 && [$box yMax] > $y && [$box yMin] < $y2} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    lappend replaced $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+foreach inst $new_cells { $inst setPlacementStatus PLACED }
+filler_placement -prefix ${prefix}_fill_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set kinds [dict create]
+foreach inst $new_cells { dict incr kinds [[$inst getMaster] getName] }
+note "eco: [llength $new_cells] cells added: [join [lmap {master count} [lsort -stride 2 $kinds] {string cat $count " " $master}] {, }]"
+note "eco: $restored fill cells put back, [llength $replaced] replaced by new cells"
+set listing [open $build/reports/eco_replaced_fill.txt w]
+puts $listing [join $replaced \n]
+close $listing
+
+# Every net on a new cell's pin changed its pins: its old wires go, and it gets a new global route.
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched $net 1 }
+  }
+}
+set wired 0
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wired
+  }
+}
+lassign [route_globally $build/reports/eco_congestion.txt -end_incremental] edges tracks
+note "eco: [dict size $touched] nets touched, $wired of them had wires; global route overflow $tracks tracks on $edges gcell edges"
+set listing [open $build/reports/eco_touched_nets.txt w]
+puts $listing [join [lsort [lmap net [dict keys $touched] {$net getName}]] \n]
+close $listing
+close $report
+if {$tracks > 0} {
+  error "the incremental global route overflows"
+}
+
+save_stage eco_place
