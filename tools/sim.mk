@@ -30,3 +30,26 @@ precoder-unit:
 	  --top thp_precoder_unit_tb > $(SIM_BUILD)/precoder_unit.log 2>&1 || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
 	@tail -n 1 $(SIM_BUILD)/precoder_unit.log | grep -q '^thp_precoder_unit_tb PASS' || { tail -n 20 $(SIM_BUILD)/precoder_unit.log; exit 1; }
 	@echo "pass precoder unit test"
+
+# Release 1.1: the wrap of RX_COUNT from 2^32-1 to 0, which no bench run can reach. Its own
+# testbench preloads the counter by a force, so it runs on the patched RTL (eco/eco.mk) only.
+# rx-count-wrap-bad runs it on a copy whose count never sets bit 31, and must fail.
+WRAP_BENCH := tb/thp_model_pkg.sv tb/thp_rx_count_wrap_tb.sv
+
+# $(call wrap_run,SOURCES,LOG)
+define wrap_run
+	@mkdir -p $(SIM_BUILD)
+	@poppy sim $(SIM_FLAGS) $(addprefix $(1)/,$(SIM_RTL)) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  $(addprefix $(1)/,$(WRAP_BENCH)) --top thp_rx_count_wrap_tb +period_ns=7.518 > $(2) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]; then echo "pass rx_count wrap ($(1))"; \
+	else tail -n 5 $(2); echo "FAIL rx_count wrap ($(1), exit $$status, log $(2))"; exit 1; fi
+endef
+
+.PHONY: rx-count-wrap rx-count-wrap-bad
+
+rx-count-wrap: eco-sources
+	$(call wrap_run,$(ECO_SOURCES),$(SIM_BUILD)/rx_count_wrap.log)
+
+rx-count-wrap-bad: eco-sources
+	python3 eco/sources.py $(SIM_BUILD)/wrap_bad $(ECO_PATCH) tests/cases/rx_count_bit31_stuck.patch
+	$(call wrap_run,$(SIM_BUILD)/wrap_bad,$(SIM_BUILD)/rx_count_wrap_bad.log)
