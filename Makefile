@@ -15,7 +15,7 @@ include tools/sim.mk
 include tools/scan.mk
 include eco/eco.mk
 
-.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0
+.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 handoff
 
 # Everything that runs on each landing, for release 1.0 and the sources of the 1.1 ECO.
 ci: ci-signoff ci-flow equiv early eco-source-checks
@@ -60,3 +60,14 @@ release:
 
 release-1.0:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_1.0
+
+# Views for the chip of release 1.1 from the ECO's layout and sign-off run, into build/handoff/1.1;
+# HANDOFF_RELEASE=1.0 gives those of 1.0 into build/handoff.
+HANDOFF_RELEASE ?= 1.1
+handoff:
+ifeq ($(HANDOFF_RELEASE),1.0)
+	$(MAKE) --no-print-directory handoff-views
+else
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(ECO_BUILD) HANDOFF_BUILD=build/handoff/1.1 SIGNOFF_RUN=$(ECO_SIGNOFF)
+endif

@@ -29,7 +29,7 @@ eco: gds $(BASE_SPEF) eco-sources
 eco-sources: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
-	python3 eco/sources.py $(ECO_PATCH) $(ECO_SOURCES)
+	python3 eco/sources.py $(ECO_SOURCES) $(ECO_PATCH)
 
 $(BASE_SPEF) &: $(FINAL_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only parasitics --out $(SIGNOFF_OUT)/base
@@ -56,14 +56,16 @@ eco-stages:
 	$(MAKE) --no-print-directory flow-timing flow-check flow-record CHECKPOINT=final
 	@grep -h '^eco' $(FLOW_BUILD)/reports/eco_place.txt $(FLOW_LOGS)/route.log
 
-# The ECO's sign-off checks of the sources, beside those of 1.0 in CI
+# The ECO's sign-off checks of the sources and the wrap test of RX_COUNT, beside those of 1.0 in CI
 ECO_CI_CHECKS ?= design,bench,mutants,coverage
 eco-source-checks: eco-sources
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_CI_CHECKS) --out $(SIGNOFF_OUT)/eco_ci
+	$(MAKE) --no-print-directory rx-count-wrap
 
 # Sign-off of 1.1 and our own checks on its layout
 eco-signoff: eco
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory rx-count-wrap
 	$(MAKE) --no-print-directory scan-shift reset-xcheck SCAN_CHECKPOINT=$(ECO_BUILD)/final.odb \
 	  SCAN_BUILD=build/scansim_eco SCAN_SYNTH_NETLIST=$(ECO_BUILD)/results/synth.v
 	$(MAKE) --no-print-directory clock-report CLOCK_CHECKPOINT=$(ECO_BUILD)/final.odb \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patched copy of the design and testbench sources. Usage: sources.py PATCH FOLDER"""
+"""Patched copy of the design and testbench sources. Usage: sources.py FOLDER PATCH..."""
 import json
 import os
 import shutil
@@ -8,9 +8,10 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    patch, folder = sys.argv[1:]
+    folder = sys.argv[1]
+    patches = sys.argv[2:]
     with open("design.json") as listing:
         design = json.load(listing)
     sources = ["design.json"] + design["files"] + design["bench"]["files"]
@@ -19,12 +20,13 @@ def main():
     for path in sources:
         os.makedirs(os.path.join(folder, os.path.dirname(path)), exist_ok=True)
         shutil.copy2(path, os.path.join(folder, path))
-    with open(patch) as changes:
-        applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", folder], stdin=changes,
-                                 capture_output=True, text=True)
-    if applied.returncode != 0:
-        sys.exit(f"sources: {patch} does not apply\n{applied.stdout}{applied.stderr}")
-    print(applied.stdout.strip())
+    for patch in patches:
+        with open(patch) as changes:
+            applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", folder], stdin=changes,
+                                     capture_output=True, text=True)
+        if applied.returncode != 0:
+            sys.exit(f"sources: {patch} does not apply\n{applied.stdout}{applied.stderr}")
+        print(applied.stdout.strip())
 
     # the patched design description, with paths from the project's root
     with open(os.path.join(folder, "design.json")) as listing:

@@ -35,7 +35,7 @@ HANDOFF_VIEWS := $(HANDOFF_BUILD)/thp_codec.lef $(HANDOFF_LIBERTY) \
   $(HANDOFF_BUILD)/thp_codec.v $(HANDOFF_BUILD)/thp_codec.gds \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/thp_codec_$(mode).sdc)
 
-handoff handoff-check handoff-sdc-check $(HANDOFF_BUILD)/%: TOOL_THREADS = $(HANDOFF_THREADS)
+handoff-views handoff-check handoff-sdc-check $(HANDOFF_BUILD)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_session,VIEW,OUTPUTS[,SCRIPT,VARIABLES]): one session of the layout tool, whose
 # partial outputs are removed when it fails
@@ -47,9 +47,9 @@ handoff_session = mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK) && \
 # $(call handoff_timer,SCRIPT,LOG): the open timer, which reads the views as the chip will
 handoff_timer = nice $(TIMER) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1
 
-.PHONY: handoff handoff-check handoff-sdc-check
+.PHONY: handoff-views handoff-check handoff-sdc-check
 
-handoff: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	@for view in $^; do [ -s $$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@$(call handoff_session,check)
 	@grep -E '^(thp_codec|views)' $(HANDOFF_LOGS)/check.log
