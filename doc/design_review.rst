@@ -5,7 +5,8 @@ The plan was checked against the requirements by working concrete cases
 through it. Each finding below has its failing case. The fix is in the
 specification, and the last column names the testbench run or flow run that
 covers it (bench runs are named by their ``+test=`` argument). R1 to R11 come
-from the first reading and S1 to S4 from a second one.
+from the first reading and S1 to S4 from a second one. E1 to E5 come from the
+reading of the plan for release 1.1 and have their own section.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,95 @@ from the first reading and S1 to S4 from a second one.
      - ``resets`` (outputs change only at ``ctl_clk`` edges)
 
 No requirement was eased by either reading.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the receive symbol count RX_COUNT and is built as an ECO on
+the routed 1.0 database. Its plan was read in the same way, with the findings
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A new clock gate driving all 32 counter flops sees about 94 fF plus
+       wire. That gives a rise slew near 0.39 ns against the 150 ps limit at
+       clock pins, and a fanout of 32 against the kit's limit of 8. The leaf
+       that the gate hangs on could already have eight sinks.
+     - serious
+     - The gate hangs on a leaf with room and drives leaf buffers of its
+       own, at most eight flops each. The gate and these buffers are the
+       only exceptions to the frozen clock tree.
+     - sign-off clock and electrical (fanout) checks on the 1.1 layout, the
+       clock report's row for the new branch (slew and skew), all in
+       ``make eco-signoff``
+   * - E2
+     - The new flops are clocked after the gate's delay, while the chain flop
+       ahead of them is clocked from a leaf. Without repair the scan-in path
+       into them misses hold by about 0.1 ns.
+     - serious
+     - A repair round for setup and hold on the new and touched paths with
+       sign-off's parasitics, and delay cells at the new chain links, in free
+       sites only.
+     - sign-off hold at the fast corner in both modes on the 1.1 layout, scan
+       flush through every chain (``make eco-signoff``)
+   * - E3
+     - With all 32 new flops on one chain, that chain is 593 long against
+       560 and 561. Chain balance fails and the tester's shift time grows.
+     - moderate
+     - The flops are spread over the seven ``sym_clk`` chains, which end up
+       six of 565 and one of 564.
+     - chain balance in the floorplan check of the 1.1 database, scan flush
+       on the 1.1 netlist, scan figures of the integration notes
+   * - E4
+     - The 1.0 testbench expects version 0x01 and reads 0 at every address
+       that is not listed. It fails the 1.1 design at the first read of ID
+       and at 0x08 after any receive symbol, and no test would show a fault
+       in the counter.
+     - serious
+     - The testbench and model changes are part of the patch. The patched
+       testbench expects 0x02 and models RX_COUNT from the receive inputs,
+       with gaps, RX_EN cleared mid-stream, each reset alone and in
+       mid-count, a read in the cycle the count steps, and the wrap. The 1.0
+       testbench stays for the sign-off of 1.0.
+     - testbench runs on the patched RTL and on the 1.1 netlists (sign-off
+       bench and gate simulation of the 1.1 configuration, with the new
+       ``counts`` run), mutants in the new logic, and ``make rx-count-wrap``
+       for the wrap (RTL only, since its own testbench preloads the count)
+   * - E5
+     - A gate-level patch kept in the tree would name objects that the 1.0
+       build generated, such as leaf clock nets, repair buffers on
+       ``rx_in_valid`` and scan and reset buffers. A tool update would break
+       it or connect it wrongly, and the project keeps no netlist in the
+       tree.
+     - moderate
+     - The RTL change is a patch applied to a copy. The ECO synthesizes the
+       copy at build time and copies the logic that differs into the
+       database, finding nets, pins and leaves by the names of registers and
+       ports.
+     - the ECO from a clean checkout, sign-off equivalence of the 1.1 netlist
+       against the patched RTL synthesized, sign-off ``rtl`` check against
+       the patched RTL
+
+The reading also worked through these points and found them sound:
+
+- what ``rx_in_valid`` counts, and that it is the valid behind RX_ACTIVE
+- a read in the cycle in which the count steps
+- a read pending across a symbol reset
+- the control reset, which leaves the count alone
+- the natural wrap of the counter at 2^32
+- address 0x08 reading 0 in release 1.0, which makes the OR patch exact
+- the timing of the new nets
+- room for the new cells in the south region, away from the receive column
+  and the north band
+- the inputs that build the 1.0 database, unchanged since the layout commit
+  of the release
+
+No requirement was eased.

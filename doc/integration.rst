@@ -5,13 +5,39 @@ Integration notes
 framer (west) and the demodulator front end (east). It takes two asynchronous
 clocks, ``sym_clk`` at 133 MHz and ``ctl_clk`` at 50 MHz, one supply pair and
 a scan interface. The figures on this page come from release 1.0, the routed
-layout of the commit that the README names, and its sign-off run.
+layout of the commit that the README names, and its sign-off run, unless they
+are marked as those of release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the receive symbol count RX_COUNT at address 0x08 and reads
+version 0x02 in ID (0x54480205). It is an ECO on the routed layout of 1.0, so
+the outline, the pins, their order and every 1.0 cell keep their places. For
+the chip this changes:
+
+- The register map, as the interface description gives it. Software that
+  reads ID can tell the releases apart.
+- The scan chains. Chains 0 to 6 now hold 565 flops each, except one of 564,
+  and chain 7 still holds 104. The tester's shift for the symbol-clock chains
+  grows from 561 to 565 cycles.
+- The layout. The 189 new cells stand in free sites of the south region, where
+  they replace fill, and 240 nets got new wires, so every layer from the
+  cells up to Metal5 differs from 1.0 there. The chip must take the 1.1 GDS
+  and all the 1.1 views together, never a mix with 1.0.
+- The views. ``make handoff`` writes those of 1.1 into ``build/handoff/1.1``,
+  and ``make handoff HANDOFF_RELEASE=1.0`` those of 1.0 into
+  ``build/handoff``.
+- The clock insertion of ``sym_clk``. The counter's gated branch is the
+  latest part of the tree (table below). The port registers and their budgets
+  are unchanged.
 
 Views
 -----
 
-``make handoff`` writes every view from the signed-off database into
-``build/handoff``. The timing views come in two modes: ``func`` for normal
+``make handoff`` writes every view from the signed-off database of release
+1.1 into ``build/handoff/1.1`` (``HANDOFF_RELEASE=1.0`` gives those of 1.0 in
+``build/handoff``). The timing views come in two modes: ``func`` for normal
 operation and ``shift`` for scan shift with ``scan_en`` and ``scan_mode``
 high.
 
@@ -82,14 +108,22 @@ that the table in the interface description gives. The figures are late
 arrivals with the 5% derate at the block's register clock pins, from
 ``make clock-report`` with sign-off's parasitics:
 
-========= ====== ========== ============== ============== ==========
-clock     corner registers  least (ns)     greatest (ns)  skew (ns)
-========= ====== ========== ============== ============== ==========
-sym_clk   slow   3,922      1.514          1.879          0.365
-sym_clk   fast   3,922      0.634          0.800          0.165
-ctl_clk   slow   104        0.398          0.408          0.010
-ctl_clk   fast   104        0.177          0.184          0.006
-========= ====== ========== ============== ============== ==========
+========= ======= ====== ========== ============== ============== ==========
+clock     release corner registers  least (ns)     greatest (ns)  skew (ns)
+========= ======= ====== ========== ============== ============== ==========
+sym_clk   1.0     slow   3,922      1.514          1.879          0.365
+sym_clk   1.0     fast   3,922      0.634          0.800          0.165
+sym_clk   1.1     slow   3,954      1.514          2.539          1.025
+sym_clk   1.1     fast   3,954      0.634          1.024          0.389
+ctl_clk   both    slow   104        0.398          0.408          0.010
+ctl_clk   both    fast   104        0.177          0.184          0.006
+========= ======= ====== ========== ============== ============== ==========
+
+In release 1.1 the 32 counter flops hang on a clock gate of their own, whose
+branch arrives at 2.264 to 2.539 ns at the slow corner and 0.908 to 1.024 ns
+at the fast one, with a worst clock slew of 84 ps (slow). The upper bytes of
+the counter are clocked later on purpose, which gives the carry of its
+incrementer more time. The rest of the tree and its figures are those of 1.0.
 
 Each clock pin drives one ``sg13g2_buf_16`` next to the pin, which starts the
 block's tree. The SRAM clock pins are taken from earlier points of the tree,
@@ -139,8 +173,9 @@ Scan
 ----
 
 The block has full scan in eight chains, each from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 hold 560 or 561 flops each on ``sym_clk``, and
-chain 7 holds 104 flops on ``ctl_clk``, so no chain crosses a clock domain and
+``scan_out[i]``. Chains 0 to 6 hold 560 or 561 flops each on ``sym_clk`` in
+release 1.0, and 565 each but one of 564 in release 1.1. Chain 7 holds 104
+flops on ``ctl_clk``, so no chain crosses a clock domain and
 there is no lock-up latch. Shift is timed with both clocks at 40 ns and a port
 budget of 9 ns on every pin. ``make scan-shift`` flushes a pattern through
 every chain of the final netlist.

@@ -5,6 +5,10 @@ This is what the chip sees of ``thp_codec``: its ports, its register map and
 the protocol of the register port. Together with the specification it is
 meant to be complete enough to write a testbench from.
 
+It covers both releases of the block. Release 1.1 adds one register, the
+receive symbol count RX_COUNT, and raises the version field of ID. Ports,
+protocol and every other register are the same as in release 1.0.
+
 Ports
 -----
 
@@ -76,13 +80,14 @@ Register map
 ------------
 
 Addresses count 32-bit registers. An address that is not listed reads 0 and
-ignores writes. Taps beyond L = 5 (addresses 0x15 to 0x17, 0x25 to 0x27, 0x35 to
-0x37) are not listed.
+ignores writes, and so does 0x08 in release 1.0. Taps beyond L = 5 (addresses
+0x15 to 0x17, 0x25 to 0x27, 0x35 to 0x37) are not listed.
 
-======= ============== ====== ======================================================== ============
+======= ============== ====== ======================================================== ==================
 address name           access fields                                                   reset
-======= ============== ====== ======================================================== ============
-0x00    ID             RO     31..16 0x5448, 15..8 version 0x01, 7..0 tap count L      0x54480105
+======= ============== ====== ======================================================== ==================
+0x00    ID             RO     31..16 0x5448, 15..8 version, 7..0 tap count L           0x54480205 (1.1)
+                              (version 0x02 in release 1.1, 0x01 in release 1.0)       0x54480105 (1.0)
 0x01    CTRL           RW     0 TX_EN, 1 RX_EN, 2 LMS_EN                                0
 0x02    MODE           RW     1..0 QAM mode: 0 16-QAM, 1 64-QAM, 2 256-QAM             0
 0x03    BANK           RW     0 selected bank (0 A, 1 B). A write applies the bank     0
@@ -91,10 +96,11 @@ address name           access fields                                            
 0x05    SWITCH_COUNT   RO     31..0 transmit count of the first X of the last switch   0
 0x06    TX_COUNT       RO     31..0 symbols sent since reset                           0
 0x07    LMS_CTRL       RW     3..0 step exponent mu, 8 CLEAR (write 1, reads 0)         0
+0x08    RX_COUNT       RO     31..0 symbols received since reset (release 1.1 only)    0
 0x10+k  TAP_A[k+1]     RW     9..0 real part, 25..16 imaginary part of tap k+1         0
 0x20+k  TAP_B[k+1]     RW     as TAP_A                                                 0
 0x30+k  LMS_EST[k+1]   RO     15..0 AI[k+1] bits 23..8, 31..16 AQ[k+1] bits 23..8      0
-======= ============== ====== ======================================================== ============
+======= ============== ====== ======================================================== ==================
 
 k runs from 0 to L-1. Unused bits read 0. Tap fields are two's complement with
 8 fraction bits.
@@ -108,11 +114,26 @@ Status bits:
   the bank of X or of X1.
 - MODE_REFUSED and TAP_REFUSED are sticky and cleared by writing 1 to them.
 
+Receive symbol count (release 1.1):
+
+- RX_COUNT counts the equalized symbols that the receive path takes. A
+  symbol is taken when ``rx_sym_valid`` is high at a rising edge of
+  ``sym_clk`` while RX_EN is set. This is the same input valid that keeps
+  RX_ACTIVE high, so symbols dropped while the path is disabled or the
+  symbol domain is in reset are not counted.
+- The count steps one ``sym_clk`` edge after the edge that takes the symbol
+  and wraps from 2^32-1 to 0. For example, a burst of 1,000 symbols after a
+  symbol reset, with any gaps, reads 1,000 once the burst is over.
+- Only the symbol reset clears RX_COUNT. The control reset, CLEAR in
+  LMS_CTRL and writes to CTRL or MODE leave it unchanged. Writes to 0x08 are
+  ignored.
+
 Where requests meet
 -------------------
 
 Only one register access is in progress at a time, so requests never meet each
-other. They meet the datapaths as follows.
+other. They meet the datapaths as follows. The rows on RX_COUNT apply to
+release 1.1.
 
 ======================================== ==============================================================
 case                                     outcome
@@ -130,13 +151,25 @@ write to CTRL                            done in the access cycle. A path disabl
                                          outputs the words already taken
 read of LMS_EST while it updates         the old or the new pair, both rails from the same cycle
 read of TX_COUNT or STATUS in traffic    the value in the access cycle
-write of LMS_CTRL with CLEAR set         accumulators and symbol counter cleared, pass ended
+write of LMS_CTRL with CLEAR set         accumulators and the updater's symbol counter cleared, pass
+                                         ended. RX_COUNT is unchanged
+read of RX_COUNT in traffic              the value in the access cycle. A read whose access cycle is
+                                         the cycle in which the count steps returns the value before
+                                         the step
+RX_EN cleared while symbols arrive       symbols presented while RX_EN is 0 are not counted, and
+                                         counting resumes with the first symbol taken after RX_EN is
+                                         set again. RX_EN changes at the end of the access cycle of
+                                         the CTRL write
 any transfer across sym_rst_n            the request is held, then carried out after the reset
                                          ends; ``reg_ack`` does not rise while the symbol domain
                                          is in reset. A write that was carried out before the reset
                                          is carried out again afterwards
+read of RX_COUNT across sym_rst_n        repeated after the reset like every request, so it returns
+                                         the count after the reset, that is the symbols taken since
+                                         the reset ended
 any transfer across ctl_rst_n            ``reg_ack`` and ``reg_rdata`` clear. A write in flight takes
                                          effect at most once; the requester must issue it again
+ctl_rst_n while symbols are counted      RX_COUNT unchanged, and counting goes on
 request in the first cycle after a reset taken once the control side has seen the acknowledge low,
                                          at most four ``ctl_clk`` cycles later
 ======================================== ==============================================================

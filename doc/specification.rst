@@ -14,7 +14,10 @@ symbol clock, so 256-QAM carries 7 x 133 = 931 Mb/s of payload.
 
 The port list, the register map and the register-port protocol are in the
 interface description. This document gives the arithmetic, the pipelines, the
-clocking and reset behaviour, and the floorplan.
+clocking and reset behaviour, and the floorplan, all of which hold for both
+releases. Release 1.1 adds a count of received symbols and is built as a
+change to the routed layout of release 1.0, as the section Release 1.1
+describes.
 
 Clocks and modes
 ----------------
@@ -491,3 +494,137 @@ Size
 
 Trial synthesis sets the tap count L between 4 and 8, to come nearest the
 planned 31,000 cells. The run records give the count per unit.
+
+Release 1.1
+-----------
+
+Receive symbol count
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds one register, RX_COUNT at address 0x08, which holds the
+number of equalized symbols that the receive path has taken since the symbol
+reset. The counter sits in the register file (``u_reg_file``) beside
+TX_COUNT and is built the same way: 32 flops behind a clock gate of their
+own. The gate is enabled by the receive front end's input valid
+(``rx_in_valid``), the registered AND of ``rx_sym_valid`` and RX_EN, which
+the symbol reset clears and which also drives RX_ACTIVE. The count therefore
+steps at the edge after a symbol's input register loads, wraps from 2^32-1
+to 0, and is cleared by the symbol reset only. Its flops are scan flops on
+``sym_clk``.
+
+The read multiplexer puts the count on address 0x08, where release 1.0 reads
+0, and the version field of ID goes from 0x01 to 0x02. The read-data register
+loads the count of the access cycle, as for TX_COUNT, so a read whose access
+cycle is the cycle in which the count steps returns the value before the
+step. Nothing else in the design changes.
+
+Sources
+~~~~~~~
+
+The 1.0 RTL, testbench, constraints and flow stay in the tree as they are, so
+``make`` still rebuilds the signed-off 1.0 database. The change to the RTL,
+the reference model and the testbench is a patch (``eco/rx_count.patch``),
+which make applies to a copy of the sources in the build folder
+(``eco/sources.py``). The patched testbench expects version 0x02 and models
+RX_COUNT from the receive inputs it drives. The 1.0 testbench stays for the
+sign-off of 1.0.
+
+The ECO
+~~~~~~~
+
+Release 1.1 is not placed and routed afresh. It is an ECO on the routed 1.0
+database, run by ``make eco``:
+
+1. Synthesis of the patched copy.
+2. ``eco/cone.py`` takes the fan-in cones of the registers that the patched
+   netlist adds. These are the 32 counter flops, their clock gate and the
+   incrementer, 98 cells in all.
+3. ``eco/rx_count_place.tcl`` copies the cones into the 1.0 database, adds
+   the read-data patch, the clock branch, the fanout buffers and the scan
+   links, and runs the repair described below.
+4. An incremental global and detailed route of the touched nets, then the
+   flow's final stage and the GDS, as for 1.0.
+
+Two synthesis runs name their gates and nets independently, so the script
+finds every 1.0 net by the name of a register or a port, never by a
+generated name.
+
+The read-data patch goes in front of the D pins of the read-data register.
+Each bit takes an a21o of the select of address 0x08 on a read, the count
+bit and the old D. Because 1.0 reads 0 at 0x08, the OR is exact. For the
+version field, bit 9 takes an OR and bit 8 a clear on a read of 0x00.
+
+No 1.0 cell moves or is removed, and the pins, their order and the outline
+stay as they are. The new cells go into free sites of the south region next
+to the read-data register. The script takes the emptiest 60 um window within
+150 um of that register and clears fill only where new cells stand. Fill
+that no new cell covers is put back under its old name. The receive column
+and the north band, which have the least route headroom, are not touched.
+
+Clock branch
+~~~~~~~~~~~~
+
+The new clock gate hangs on the nearest ``sym_clk`` leaf that still has room
+under the fanout limit of eight. It drives four leaf buffers of its own, each
+clocking eight counter bits in order. The carry through the incrementer is
+about 30 gates long, so we skew the branch on purpose: the leaf of the third
+byte (bits 16 to 23) is fed through one more buffer, and that of the top byte
+(bits 24 to 31) through two. Their later edges give the carry paths into the
+upper bytes that much more time. A path from the upper bytes goes only to the
+upper bytes themselves, to the read-data register and to the next scan flop,
+so nothing loses by it but the scan links into them, which get delay cells
+where hold is short. With the leaves all alike the carry path missed by about
+0.15 ns at placement. The gate and these six buffers are the only exceptions
+to the frozen 1.0 clock tree, and the slew at every clock pin of the branch
+must stay below 150 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The 32 new flops are spread over the seven ``sym_clk`` chains so that they
+stay balanced within one flop:
+
+=============== ============================= =============================
+chains          release 1.0                   release 1.1
+=============== ============================= =============================
+``sym_clk``     five of 560, two of 561       six of 565, one of 564
+``ctl_clk``     one of 104                    one of 104
+=============== ============================= =============================
+
+Each group joins its chain at the link with the shortest detour. A link
+longer than 30 um gets buffers of its own, one at the driving end and one
+every 250 um after it, so the 1.0 net that it leaves sees only a short stub.
+
+Repair
+~~~~~~
+
+One repair round for setup and hold follows the edits. Sign-off's
+parasitics of the 1.0 layout stand for every unchanged net, and the nets on
+new cells' pins are estimated from the placement. Every 1.0 cell and net is
+held (dont_touch), so the repair sizes only new cells and buffers only new
+nets. A pin that the repair cannot reach, such as a chain link that joins a
+held 1.0 net, gets a delay cell in front of it.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has its own sign-off configuration
+(``signoff/thp_codec_rx_count.toml``) with the same locked limits as 1.0.
+Its frozen table starts from the final DEF of 1.0 and keeps the placement,
+the pins, the pin order, the outline and the clock tree, with only the new
+cells excepted. It also has its own goals on the cells added and the nets
+rerouted. ``make eco-signoff`` runs it, then the scan flush, the reset check,
+the clock report and the route headroom report on the 1.1 layout. The
+estimates below are counted from the steps above, and the measured figures go
+into the run records.
+
+============== ============ ====== ========================================================
+goal           estimate     bound  made up of
+============== ============ ====== ========================================================
+cells added    about 250    400    32 flops, 1 clock gate, about 70 incrementer cells,
+                                   39 read-data cells, about 15 fanout buffers, up to 25
+                                   scan-link buffers, 6 clock buffers, and the repair and
+                                   hold cells
+nets rerouted  about 300    450    the nets on new cells' pins, and the 1.0 nets that
+                                   gained or lost a pin
+============== ============ ====== ========================================================
