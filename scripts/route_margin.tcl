@@ -15,6 +15,17 @@ write_def $report_folder/$stage.def
 
 set region_boxes [region_boxes]
 
+# The router skips a net that has wires, so a routed checkpoint loses them here: the margin is
+# that of the placement, as for the tree's checkpoint.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "route margin: wires of $unwired nets removed before routing"
+
 foreach cut $cuts {
   routing_adjustments $cut
   set report $report_folder/${stage}_cut_$cut.rpt
