@@ -33,6 +33,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc plain {name} { string map {\\ ""} $name }
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
 
+# the timer's pin of a database pin
+proc sta_pin {iterm} {
+  get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
 set by_name [dict create]
 foreach inst [$block getInsts] {
   dict set by_name [plain [$inst getName]] $inst
@@ -590,30 +595,14 @@ proc trace_chain {index} {
   return $pins
 }
 
-proc clock_port_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # A synchronizer's output keeps its single load, so no group goes in after one.
 set synchronizer_pattern {*sync*}
 
 set chains {}
 for {set index 0} {$index < 8} {incr index} {
   set pins [trace_chain $index]
-  if {[clock_port_of [[[lindex $pins 0] getInst] findITerm CLK]] eq "sym_clk"} {
+  set clocks [get_property [sta_pin [[[lindex $pins 0] getInst] findITerm CLK]] clocks]
+  if {[lmap clock $clocks {get_name $clock}] eq "sym_clk"} {
     lappend chains [list $index $pins]
   }
 }
@@ -718,10 +707,6 @@ proc endpoint_pins {} {
   for {set bit 0} {$bit < 32} {incr bit} { lappend pins [[register u_reg_file.read_data\[$bit\]] findITerm D] }
   foreach {- link} $::scan_links { lappend pins $link }
   return $pins
-}
-
-proc sta_pin {iterm} {
-  get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
 # The nets on new cells' pins changed, so they keep the estimate, and every other net takes
