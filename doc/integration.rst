@@ -21,9 +21,10 @@ the chip this changes:
 - The scan chains. Chains 0 to 6 now hold 565 flops each, except one of 564,
   and chain 7 still holds 104. The tester's shift for the symbol-clock chains
   grows from 561 to 565 cycles.
-- The layout. The 189 new cells stand in free sites of the south region, where
-  they replace fill, and 240 nets got new wires, so every layer from the
-  cells up to Metal5 differs from 1.0 there. The chip must take the 1.1 GDS
+- The layout. The 189 new cells stand in free sites, where they replace fill,
+  all in the south region but five scan-link buffers in the receive column,
+  and 240 nets got new wires. Every layer from the cells up to Metal5
+  differs from 1.0 there. The chip must take the 1.1 GDS
   and all the 1.1 views together, never a mix with 1.0.
 - The views. ``make handoff`` writes those of 1.1 into ``build/handoff/1.1``,
   and ``make handoff HANDOFF_RELEASE=1.0`` those of 1.0 into

@@ -559,7 +559,9 @@ stay as they are. The new cells go into free sites of the south region next
 to the read-data register. The script takes the emptiest 60 um window within
 150 um of that register and clears fill only where new cells stand. Fill
 that no new cell covers is put back under its old name. The receive column
-and the north band, which have the least route headroom, are not touched.
+and the north band have the least route headroom, so only five scan-link
+buffers stand there, at the far ends of the links into three chains. Every
+other new cell is in the south region.
 
 Clock branch
 ~~~~~~~~~~~~
