@@ -70,8 +70,9 @@ arrival at both corners.
 The Liberty views were checked against the layout by timing them in a
 wrapper with the budgets, drivers and loads of the specification. The worst
 setup and hold slack of each port group (west, east, register port, scan)
-agreed with sign-off's timing of the routed layout within 15 ps in both modes
-at both corners, and the check allows 20 ps.
+agreed with sign-off's timing of the routed layout within 12 ps for release
+1.1 and 15 ps for release 1.0, in both modes at both corners, and the check
+allows 20 ps.
 
 Outline and pins
 ----------------
@@ -114,15 +115,15 @@ clock     release corner registers  least (ns)     greatest (ns)  skew (ns)
 ========= ======= ====== ========== ============== ============== ==========
 sym_clk   1.0     slow   3,922      1.514          1.879          0.365
 sym_clk   1.0     fast   3,922      0.634          0.800          0.165
-sym_clk   1.1     slow   3,954      1.514          2.539          1.025
-sym_clk   1.1     fast   3,954      0.634          1.024          0.389
+sym_clk   1.1     slow   3,954      1.514          2.530          1.016
+sym_clk   1.1     fast   3,954      0.634          1.022          0.387
 ctl_clk   both    slow   104        0.398          0.408          0.010
 ctl_clk   both    fast   104        0.177          0.184          0.006
 ========= ======= ====== ========== ============== ============== ==========
 
 In release 1.1 the 32 counter flops hang on a clock gate of their own, whose
-branch arrives at 2.264 to 2.539 ns at the slow corner and 0.908 to 1.024 ns
-at the fast one, with a worst clock slew of 84 ps (slow). The upper bytes of
+branch arrives at 2.244 to 2.530 ns at the slow corner and 0.901 to 1.022 ns
+at the fast one, with a worst clock slew of 80 ps (slow). The upper bytes of
 the counter are clocked later on purpose, which gives the carry of its
 incrementer more time. The rest of the tree and its figures are those of 1.0.
 
@@ -145,7 +146,8 @@ Sign-off's power figure is 71.7 mW at the typical corner (1.20 V, 25 C) and
 the signed-off period, over the workload run of the testbench: 4,000 payload
 words of 256-QAM at one word per cycle, with the transmit output looped back
 into the receive input and the LMS updater running (35.7 us). The SRAMs take
-25.5 mW of it and the clock trees 8.3 mW. The static drop of 0.33% (3.93 mV)
+25.5 mW of it and the clock trees 8.3 mW. Release 1.1 reads 71.9 mW on the
+same workload, and its static drop is the same 0.33%. The static drop of 0.33% (3.93 mV)
 rests on horizontal TopMetal2 straps at a pitch of 200 um per net, ``VDD`` at
 y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200, 400, 600 and 800 um
 from the block's lower edge, with the block fed only at those crossings
@@ -213,7 +215,11 @@ What was not checked
 - The SRAMs are black boxes to DRC and LVS. Their timing rests on the kit's
   Liberty, and their behaviour in simulation on the kit's model.
 - The sign-off check of the final netlist against the RTL proves most points,
-  but 139 of 13,519 compare points rest on 20,000 random cycles.
+  but some rest on 20,000 random cycles: 139 of 13,519 in the release 1.0 run,
+  and 39 of 13,615 in the clean-checkout run of release 1.1.
+- The wrap of RX_COUNT from 2^32-1 to 0 was simulated on the RTL only, by a
+  testbench that preloads the count. The gate-level runs count to about
+  4,000.
 - Equivalence (sign-off's and the project's own) is checked in functional mode
   with scan held off. Scan shift rests on the flush simulation.
 - The power figure rests on the testbench's workload, simulated without cell

@@ -567,7 +567,8 @@ Clock branch
 ~~~~~~~~~~~~
 
 The new clock gate hangs on the nearest ``sym_clk`` leaf that still has room
-under the fanout limit of eight. It drives four leaf buffers of its own, each
+under the fanout limit of eight. The gate has the drive of a size-1 cell, so it
+drives one strong root buffer beside it, which feeds four leaf buffers, each
 clocking eight counter bits in order. The carry through the incrementer is
 about 30 gates long, so we skew the branch on purpose: the leaf of the third
 byte (bits 16 to 23) is fed through one more buffer, and that of the top byte
@@ -576,7 +577,7 @@ upper bytes that much more time. A path from the upper bytes goes only to the
 upper bytes themselves, to the read-data register and to the next scan flop,
 so nothing loses by it but the scan links into them, which get delay cells
 where hold is short. With the leaves all alike the carry path missed by about
-0.15 ns at placement. The gate and these six buffers are the only exceptions
+0.15 ns at placement. The gate and these seven buffers are the only exceptions
 to the frozen 1.0 clock tree, and the slew at every clock pin of the branch
 must stay below 150 ps.
 
@@ -625,7 +626,7 @@ goal           estimate     bound  made up of
 ============== ============ ====== ========================================================
 cells added    about 250    400    32 flops, 1 clock gate, about 70 incrementer cells,
                                    39 read-data cells, about 15 fanout buffers, up to 25
-                                   scan-link buffers, 6 clock buffers, and the repair and
+                                   scan-link buffers, 7 clock buffers, and the repair and
                                    hold cells
 nets rerouted  about 300    450    the nets on new cells' pins, and the 1.0 nets that
                                    gained or lost a pin

@@ -22,10 +22,22 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 09   ca66162      sign-off PASS,   +0.251     0        +0.303 / +0.101  0          0 / 0 markers 587,172     `06_closure.rst`
                   clean checkout
 10   ca66162      release 1.0      +0.251     0        +0.303 / +0.101  0          0 / 0 markers 587,172     `07_release.rst`
+11   7c2d3dc      1.0 base rebuilt +0.251     0        +0.303 / +0.101  0          0 / 0 markers 587,172     `08_eco_rx_count.rst`
+                  sign-off PASS
+12   pre-4acc56b  1.1 ECO trials,  +0.012 to  0        +0.099 fast      0          0             n/a         `08_eco_rx_count.rst`
+                  timing sign-off  +0.251
+13   a091511      sign-off PASS    +0.251     0        +0.240 / +0.099  0          0 / 0 markers 590,928     `08_eco_rx_count.rst`
+                  1.0 and 1.1,
+                  clean checkout
+14   cd6fee2      release 1.1      +0.251     0        +0.240 / +0.099  0          0 / 0 markers 590,928     `08_eco_rx_count.rst`
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
 flow with its own extraction; runs 06 and 08 to 10 are the sign-off command's
 own reading. Run 07 padded the add-compare-select cells and was dropped. Run
 09 was made from a fresh clone with an empty build folder and renewed
-``signoff.csv``; run 10 is the ``--release`` run on the same build.
+``signoff.csv``; run 10 is the ``--release`` run on the same build. Run 11
+signed off the 1.0 layout rebuilt from the tree as the base of the 1.1 ECO.
+Runs 12 are the ECO's trials, judged by sign-off's timing checks alone (the
+worst path is the counter's carry up to the last trial). Rows 13 and 14 give
+the figures of release 1.1; run 13 also signed off 1.0 again on its base.

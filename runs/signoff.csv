@@ -16,3 +16,20 @@ thp_codec,setup_slack_ns,0.251344
 thp_codec,synth_cells,32245
 thp_codec,timed_endpoints,24898
 thp_codec,wire_length_um,2.12772e+06
+thp_codec-rx_count,bench_rx_latency_cycles,265
+thp_codec-rx_count,bench_rx_payload_mbps,931.1
+thp_codec-rx_count,bench_tx_latency_cycles,3
+thp_codec-rx_count,bench_tx_payload_mbps,931.1
+thp_codec-rx_count,cell_area_um2,590928
+thp_codec-rx_count,core_area_um2,1.43992e+06
+thp_codec-rx_count,die_area_um2,1.49353e+06
+thp_codec-rx_count,excepted_endpoints,9286
+thp_codec-rx_count,exceptions,16
+thp_codec-rx_count,hold_slack_ns,0.099146
+thp_codec-rx_count,max_delays_ns,7.5
+thp_codec-rx_count,period_ns,7.518
+thp_codec-rx_count,power_mw,71.9094
+thp_codec-rx_count,setup_slack_ns,0.251307
+thp_codec-rx_count,synth_cells,32392
+thp_codec-rx_count,timed_endpoints,25092
+thp_codec-rx_count,wire_length_um,2.14472e+06
