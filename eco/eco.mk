@@ -11,7 +11,7 @@ ECO_SOURCES := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_CONFIG := signoff/thp_codec_rx_count.toml
 ECO_SIGNOFF := $(SIGNOFF_OUT)/eco
-ECO_SCRIPTS := eco/rx_count_place.tcl eco/spef_without.py $(FLOW_COMMON)
+ECO_SCRIPTS := eco/rx_count_place.tcl eco/eco_lib.tcl eco/spef_without.py $(FLOW_COMMON)
 
 # Sign-off's extraction of the 1.0 layout, which the repair round of the ECO reads.
 BASE_PARASITICS := $(SIGNOFF_OUT)/base/parasitics
@@ -50,7 +50,7 @@ eco-stages:
 	@cat $(FLOW_LOGS)/cone.log
 	$(call run_stage,eco_place,$(ECO_PLACE_INPUTS),$(FLOW_BUILD)/eco_place.odb,cp $(BASE_BUILD)/final.odb $(FLOW_BUILD)/base.odb && \
 	  ECO_CONE=$(ECO_CONE) ECO_SPEF_DIR=$(BASE_PARASITICS) $(call layout,eco/rx_count_place.tcl,$(FLOW_LOGS)/eco_place.log))
-	$(call run_stage,route,$(FLOW_BUILD)/eco_place.odb eco/rx_count_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/route.def,$(call layout,eco/rx_count_route.tcl,$(FLOW_LOGS)/route.log))
+	$(call run_stage,route,$(FLOW_BUILD)/eco_place.odb eco/eco_route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/route.def,$(call layout,eco/eco_route.tcl,$(FLOW_LOGS)/route.log))
 	$(call run_stage,final,$(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON),$(FINAL_DEF),$(call layout,flow/final.tcl,$(FLOW_LOGS)/final.log))
 	$(call run_stage,gds,$(FINAL_DEF) flow/gds.py $(GDS_INPUTS),$(FINAL_GDS),$(call stream,flow/gds.py,$(GDS_ARGUMENTS),$(FLOW_LOGS)/gds.log))
 	$(MAKE) --no-print-directory flow-timing flow-check flow-record CHECKPOINT=final
