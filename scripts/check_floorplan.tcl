@@ -228,6 +228,18 @@ proc is_buffer {inst} {
   }
   return 0
 }
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach pin {D SCD SCE CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers [lmap one [$net getITerms] { expr {[$one isOutputSignal] ? [[[$one getInst] getMaster] getName] : [continue]} }]
+    if {$drivers ne "sg13g2_tielo"} { return 0 }
+  }
+  set net [[$inst findITerm Q] getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
+}
 # The scan data pins and ports that a net reaches, through buffers and inverter pairs.
 proc reached {net {inverted 0}} {
   set found {}
@@ -266,9 +278,12 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Spare flops stay off the chains: named spare_*, D, SCD, SCE and CLK tied low, Q open.
 set scan_flops 0
+set spares 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[is_tied_spare $inst]} { incr spares } else { incr scan_flops }
 }
 set stitched 0
 set lengths {}
@@ -308,7 +323,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     result chain_end [expr {![string match $synchronizer_pattern [$last getName]]}] "chain $index ends on [$last getName]"
   }
 }
-result chain_coverage [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops lie on the chains"
+result chain_coverage [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops lie on the chains, $spares spare flops left out (tied, Q open)"
 set symbol_lengths [lrange $lengths 0 end-1]
 if {[llength $symbol_lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$symbol_lengths] - [tcl::mathfunc::min {*}$symbol_lengths]}]

@@ -37,6 +37,22 @@ proc is_inverter {inst} {
   string match sg13g2_inv_* [[$inst getMaster] getName]
 }
 
+# spare flop: named spare_*, D, SCD, SCE and CLK on nets driven by a tie-low cell, Q open
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach pin {D SCD SCE CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers [lmap one [$net getITerms] {
+      expr {[$one isOutputSignal] ? [[[$one getInst] getMaster] getName] : [continue]}
+    }]
+    if {$drivers ne "sg13g2_tielo"} { return 0 }
+  }
+  set net [[$inst findITerm Q] getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
+}
+
 # scan loads of a net through buffers and inverter pairs: SCD pins and scan outputs
 proc scan_loads {net} {
   set loads {}
@@ -125,18 +141,24 @@ for {set index 0} {$index < $chain_count} {incr index} {
   puts [format "chain %d: %5d flops, first %s, last %s" $index [llength $chain] $first $last]
 }
 
-# every scan flop on a chain
+# every scan flop on a chain, except the tied spares
 set total 0
 set missing 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} continue
-  incr total
   if {![dict exists $visited [$inst getName]]} {
+    if {[is_tied_spare $inst]} {
+      incr spares
+      continue
+    }
     if {[incr missing] <= 10} { fail "[name $inst] is on no chain" }
   }
+  incr total
 }
 if {$missing > 10} { fail "[expr {$missing - 10}] more scan flops are on no chain" }
 puts "scan flops: $total, on chains: [dict size $visited]"
+puts "scan: $spares spare flops left out (tied, Q open)"
 
 # chain list and flop order
 file mkdir [file dirname $chains_file]

@@ -7,13 +7,22 @@
 read_db $::env(DESIGN)
 set block [ord::get_db_block]
 
-set net [[$block findBTerm {scan_in[3]}] getNet]
+# The port may reach the chain through its input buffer or delay cell.
+set pending [list [[$block findBTerm {scan_in[3]}] getNet]]
 set cut ""
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    set cut [[$iterm getInst] getName]
-    $iterm disconnect
-    break
+while {[llength $pending] && $cut eq ""} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set cut [$inst getName]
+      $iterm disconnect
+      break
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst getFirstOutput] getNet]
+    }
   }
 }
 if {$cut eq ""} {
