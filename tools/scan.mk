@@ -24,7 +24,8 @@ SCAN_ORDER := $(SCAN_BUILD)/$(SCAN_STAGE).chain_order.txt
 SCAN_SYNTH_COPY := $(SCAN_BUILD)/synth.v
 SCAN_BAD := $(SCAN_BUILD)/bad
 
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad scan-netlist scan-chains-bad
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad scan-netlist scan-chains-bad \
+  scan-chains-unchained-bad
 
 $(SCAN_DESIGN): $(SCAN_CHECKPOINT)
 	@mkdir -p $(SCAN_BUILD)
@@ -90,6 +91,17 @@ $(SCAN_BAD)/$(SCAN_STAGE)_break.odb: $(SCAN_DESIGN) tests/cases/scan_chain_break
 
 scan-chains-bad: $(SCAN_BAD)/$(SCAN_STAGE)_break.odb
 	$(call scan_chains,$<,$(SCAN_BAD)/$(SCAN_STAGE)_break.chains.txt,$(SCAN_BAD)/$(SCAN_STAGE)_break.chain_order.txt,$(SCAN_BAD)/chains_break.log)
+
+# One more scan flop on no chain, tied like a spare: SCAN_FLOP_CASE=plain names it plainly,
+# spare_loaded names it as a spare but gives its Q a load. Both must fail.
+SCAN_FLOP_CASE ?= plain
+$(SCAN_BAD)/$(SCAN_STAGE)_unchained_%.odb: $(SCAN_DESIGN) tests/cases/unchained_scan_flop.tcl
+	@mkdir -p $(SCAN_BAD)
+	DESIGN=$< BAD_DESIGN=$@ FLOP_CASE=$* $(SCAN_LAYOUT) tests/cases/unchained_scan_flop.tcl > $(SCAN_BAD)/unchained_$*.log 2>&1 \
+	  || { tail -n 20 $(SCAN_BAD)/unchained_$*.log; exit 1; }
+
+scan-chains-unchained-bad: $(SCAN_BAD)/$(SCAN_STAGE)_unchained_$(SCAN_FLOP_CASE).odb
+	$(call scan_chains,$<,$(SCAN_BAD)/$(SCAN_STAGE)_unchained.chains.txt,$(SCAN_BAD)/$(SCAN_STAGE)_unchained.chain_order.txt,$(SCAN_BAD)/chains_unchained_$(SCAN_FLOP_CASE).log)
 
 scan-shift-bad: $(SCAN_BAD)/$(SCAN_STAGE)_cut.v $(SCAN_CHAINS)
 	$(call scan_runs,scan_shift_tb,SCAN SHIFT,+chains=$(SCAN_CHAINS),$<)
