@@ -1,0 +1,417 @@
+# Release 1.2 ECO on the routed 1.1 database: revision ties, version bits and spare islands
+
+set eco_dir [file dirname [info script]]
+source [file join $eco_dir .. flow common.tcl]
+source [file join $eco_dir eco_lib.tcl]
+
+set fanout_limit 8
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_margin 0.1
+set setup_margin 0.3
+set window_half_um 15
+set prefix eco_revision
+set report [open $build/reports/eco_place.txt w]
+
+open_scenes base
+set block [ord::get_db_block]
+
+# The global router follows every edit from here on, so that only changed nets get new routes.
+routing_adjustments
+global_route -start_incremental
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [plain [$inst getName]] $inst
+}
+
+proc pin_net {inst pin} { [$inst findITerm $pin] getNet }
+
+proc driver_cell {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { error "net [$net getName] has no driver" }
+  $driver getInst
+}
+
+proc expect_master {inst master} {
+  if {[[$inst getMaster] getName] ne $master} {
+    error "[$inst getName] is a [[$inst getMaster] getName], expected $master"
+  }
+}
+
+# 1. Version bits. In 1.1 a nor2b in front of read_data[8] clears the 1.0 version bit on an ID
+# read, and an or2 ahead of the counter's gate at bit 9 sets the new one. Both go, and every bit
+# of 15..8 takes one gate that puts its revision tie on the read data during an ID read.
+set version 0x03
+set read_flops [dict create]
+for {set bit 8} {$bit < 16} {incr bit} {
+  dict set read_flops $bit [register u_reg_file.read_data\[$bit\]]
+}
+
+set clear_cell [driver_cell [pin_net [dict get $read_flops 8] D]]
+expect_master $clear_cell sg13g2_nor2b_1
+set read_id [pin_net $clear_cell A]
+set net8 [pin_net $clear_cell B_N]
+
+set merge9 [driver_cell [pin_net [dict get $read_flops 9] D]]
+expect_master $merge9 sg13g2_a21o_1
+set set_cell [driver_cell [pin_net $merge9 B1]]
+expect_master $set_cell sg13g2_or2_1
+if {[pin_net $set_cell B] ne $read_id} { error "the version cells of bits 8 and 9 do not share the ID decode" }
+set old9 [pin_net $set_cell A]
+
+set removed {}
+foreach inst [list $clear_cell $set_cell] {
+  set output [[$inst getFirstOutput] getNet]
+  lappend removed "[plain [$inst getName]] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+}
+[$merge9 findITerm B1] connect $old9
+foreach entry $removed { note "eco: removed $entry" }
+
+# The 1.1 net of each bit, which reads 0 during an ID read but for bit 8, where 1.0 set the
+# version's low bit. Bit 8 therefore takes a mux and the others an a21o.
+set old_nets [dict create 8 $net8]
+for {set bit 9} {$bit < 16} {incr bit} {
+  set data [[dict get $read_flops $bit] findITerm D]
+  dict set old_nets $bit [$data getNet]
+  $data disconnect
+}
+
+set read_point [mean_point [lmap bit [dict keys $read_flops] {center [dict get $read_flops $bit]}]]
+set created {}
+
+# revision pairs, side by side next to the read-data register
+set version_nets [dict create]
+for {set index 0} {$index < 8} {incr index} {
+  set high [new_inst sg13g2_tiehi [escaped "u_reg_file.u_revision.g_bit\[$index\].u_high"] $read_point]
+  set low [new_inst sg13g2_tielo [escaped "u_reg_file.u_revision.g_bit\[$index\].u_low"] $read_point]
+  set net [new_net [escaped "u_reg_file.version\[$index\]"]]
+  if {($version >> $index) & 1} {
+    [$high findITerm L_HI] connect $net
+  } else {
+    [$low findITerm L_LO] connect $net
+  }
+  dict set version_nets $index $net
+  lappend created $high $low
+}
+set revision_cells $created
+
+set decode_buffer [new_inst sg13g2_buf_2 [new_name] $read_point]
+set decode [new_net "[$decode_buffer getName]_net"]
+[$decode_buffer findITerm A] connect $read_id
+[$decode_buffer getFirstOutput] connect $decode
+lappend created $decode_buffer
+
+for {set bit 8} {$bit < 16} {incr bit} {
+  set flop [dict get $read_flops $bit]
+  set merged [new_net "${prefix}_net_b$bit"]
+  set version_net [dict get $version_nets [expr {$bit - 8}]]
+  if {$bit == 8} {
+    set gate [new_inst sg13g2_mux2_1 [new_name] [center $flop]]
+    foreach {pin net} [list A0 [dict get $old_nets $bit] A1 $version_net S $decode X $merged] { [$gate findITerm $pin] connect $net }
+  } else {
+    set gate [new_inst sg13g2_a21o_1 [new_name] [center $flop]]
+    foreach {pin net} [list A1 $decode A2 $version_net B1 [dict get $old_nets $bit] X $merged] { [$gate findITerm $pin] connect $net }
+  }
+  [$flop findITerm D] connect $merged
+  lappend created $gate
+}
+if {[load_count $decode] > $fanout_limit} { error "the ID decode drives [load_count $decode] loads" }
+note "eco: version $version from [llength $revision_cells] revision ties, 8 read-data gates behind one decode buffer"
+
+note "eco: [clear_window $created] fill cells cleared round the version cells"
+legalize $created
+
+# 2. Repair of the read-data paths, which carry 1.1's worst shift-mode setup path
+proc endpoint_pins {} {
+  lmap bit [dict keys $::read_flops] {[dict get $::read_flops $bit] findITerm D}
+}
+set repair_cells [repair_round $created endpoint_pins]
+set revision_all [concat $created $repair_cells]
+foreach inst $revision_cells { $inst setDoNotTouch 1 }
+
+# 3. Spare islands. Each standard cell must lie within 150 um of an island of its own region,
+# where the stack's channels count as regions of their own, since no wire crosses an SRAM below
+# Metal5. The plan takes free sites from the fill.
+set island_kinds {
+  inv sg13g2_inv_2 2 nand2 sg13g2_nand2_2 2 nor2 sg13g2_nor2_2 2 nand3 sg13g2_nand3_1 1
+  a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 and2 sg13g2_and2_2 1 xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_2 1 buf sg13g2_buf_4 2 delay sg13g2_dlygate4sd3_1 2 flop sg13g2_sdfrbpq_1 2
+  diode sg13g2_antennanp 2
+}
+set tie_loads 8
+set reach_um 150
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
+set stack_x1 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+set stack_x2 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+
+# The stack's rows below bank 0 form the strip; those between banks with rows, the channels.
+set stack_gaps {}
+set previous_top ""
+set channel 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {$previous_top eq ""} {
+    lappend stack_gaps [list strip -inf [$box yMin]]
+  } elseif {[$box yMin] - $previous_top > 10 * $dbu} {
+    lappend stack_gaps [list channel[incr channel] $previous_top [$box yMin]]
+  }
+  set previous_top [$box yMax]
+}
+
+proc coverage_region {point} {
+  lassign $point x y
+  set group [region_of $point]
+  set name [expr {$group eq "" ? "" : [$group getName]}]
+  if {$name ne "" && $name ne "stack"} { return $name }
+  if {$x >= $::stack_x1 && $x < $::stack_x2} {
+    foreach gap $::stack_gaps {
+      lassign $gap gap_name low high
+      if {$y >= $low && $y < $high} { return $gap_name }
+    }
+  }
+  error "no coverage region at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+}
+
+# island size for the plan: the cells in row length, with 30% more for the gaps between them
+set island_length 0
+foreach {kind master count} $island_kinds {
+  set island_length [expr {$island_length + $count * [[$db findMaster $master] getWidth]}]
+}
+set tie_width [[$db findMaster sg13g2_tielo] getWidth]
+set island_length [expr {$island_length + 6 * $tie_width}]
+set flop_width [[$db findMaster sg13g2_sdfrbpq_1] getWidth]
+
+set layout_dump $build/spare_layout.txt
+set listing [open $layout_dump w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set point [center $inst]
+  if {[is_fill $inst]} {
+    if {[region_of $point] eq ""} continue
+    set box [$inst getBBox]
+    puts $listing "free [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [coverage_region $point]"
+  } else {
+    puts $listing "cell [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [coverage_region $point]"
+  }
+}
+puts $listing "need length [format %.2f [expr {1.3 * [ord::dbu_to_microns $island_length]}]]"
+puts $listing "need flop [ord::dbu_to_microns $flop_width]"
+puts $listing "need flops 2"
+close $listing
+set plan_log [exec python3 $eco_dir/spare_plan.py $layout_dump $build/spare_islands.txt]
+note $plan_log
+
+# Island cells go straight into the free sites of their window, the widest first, each as near to
+# the site's middle as a free stretch of row allows. The legalizer would push cells that don't fit
+# far away, so a window that is too full grows instead.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_bucket [expr {round(20 * $dbu)}]
+set fill_grid [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} continue
+  lassign [center $inst] x y
+  dict lappend fill_grid "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]" $inst
+}
+
+proc window_fill {point half_x half_y region} {
+  lassign $point x0 y0
+  set x1 [expr {$x0 - $half_x}]
+  set x2 [expr {$x0 + $half_x}]
+  set y1 [expr {$y0 - $half_y}]
+  set y2 [expr {$y0 + $half_y}]
+  set found {}
+  for {set bx [expr {$x1 / $::fill_bucket}]} {$bx <= $x2 / $::fill_bucket} {incr bx} {
+    for {set by [expr {$y1 / $::fill_bucket}]} {$by <= $y2 / $::fill_bucket} {incr by} {
+      if {![dict exists $::fill_grid "$bx,$by"]} continue
+      foreach inst [dict get $::fill_grid "$bx,$by"] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} continue
+        set middle [center $inst]
+        set group [region_of $middle]
+        if {$group eq "" || [coverage_region $middle] ne $region} continue
+        if {[region_of [list [$box xMin] [lindex $middle 1]]] ne $group || [region_of [list [expr {[$box xMax] - 1}] [lindex $middle 1]]] ne $group} continue
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# free stretches of row: {y x1 x2 orient}, touching fill cells joined
+proc free_stretches {fills} {
+  set sorted [lsort -command {apply {{a b} {
+    set ay [[$a getBBox] yMin]
+    set by [[$b getBBox] yMin]
+    expr {$ay != $by ? $ay - $by : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $fills]
+  set stretches {}
+  foreach inst $sorted {
+    set box [$inst getBBox]
+    set last [lindex $stretches end]
+    if {[llength $last] && [lindex $last 0] == [$box yMin] && [lindex $last 2] == [$box xMin]} {
+      lset stretches end 2 [$box xMax]
+    } else {
+      lappend stretches [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+    }
+  }
+  return $stretches
+}
+
+proc slot_island {members point stretches} {
+  lassign $point x0 y0
+  set by_width [lsort -decreasing -command {apply {{a b} {
+    expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+  }}} $members]
+  set places {}
+  foreach inst $by_width {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    set least inf
+    foreach stretch $stretches index [lsearch -all $stretches *] {
+      lassign $stretch y a b orient
+      if {$b - $a < $width} continue
+      set x [expr {min(max($x0 - $width / 2, $a), $b - $width)}]
+      set x [expr {$a + (($x - $a) / $::site_width) * $::site_width}]
+      set gap [expr {abs($x + $width / 2 - $x0) + abs($y + $height / 2 - $y0)}]
+      if {$gap < $least} {
+        set least $gap
+        set best [list $index $x]
+      }
+    }
+    if {$best eq ""} { return "" }
+    lassign $best index x
+    lassign [lindex $stretches $index] y a b orient
+    set stretches [lreplace $stretches $index $index [list $y $a $x $orient] [list $y [expr {$x + $width}] $b $orient]]
+    lappend places [list $inst $x $y $orient]
+  }
+  return $places
+}
+
+set spare_cells {}
+set islands {}
+set listing [open $build/spare_islands.txt]
+foreach line [split [string trim [read $listing]] \n] {
+  lassign $line region island x y half_x half_y
+  set point [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  set stem spare_${region}_$island
+  set members {}
+  set low_pins {}
+  set high_pins {}
+  foreach {kind master count} $island_kinds {
+    for {set n 1} {$n <= $count} {incr n} {
+      set inst [new_inst $master ${stem}_${kind}_$n $point]
+      lappend members $inst
+      if {$kind eq "diode"} continue
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getName] eq "RESET_B"} { lappend high_pins $iterm } else { lappend low_pins $iterm }
+      }
+    }
+  }
+  foreach {kind master pins} [list tielo sg13g2_tielo $low_pins tiehi sg13g2_tiehi $high_pins] {
+    set tie_kind [expr {$kind eq "tielo" ? "low" : "high"}]
+    for {set first 0; set n 1} {$first < [llength $pins]} {incr first $tie_loads; incr n} {
+      set tie [new_inst $master ${stem}_${kind}_$n $point]
+      set net [new_net ${stem}_${tie_kind}_$n]
+      [$tie getFirstOutput] connect $net
+      foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] { $iterm connect $net }
+      lappend members $tie
+    }
+  }
+  while {1} {
+    set fills [window_fill $point [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}] $region]
+    set places [slot_island $members $point [free_stretches $fills]]
+    if {[llength $places]} break
+    if {$half_x < 100} {
+      set half_x [expr {$half_x + 10}]
+    } elseif {$half_y < 40} {
+      set half_y [expr {$half_y + 5}]
+    } else {
+      error "island $stem does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
+    }
+  }
+  foreach fill $fills {
+    set box [$fill getBBox]
+    set covered 0
+    foreach place $places {
+      lassign $place inst x y
+      if {$y == [$box yMin] && $x < [$box xMax] && $x + [[$inst getMaster] getWidth] > [$box xMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} continue
+    lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$box xMin] [$box yMin] [$fill getOrient]]
+    lassign [center $fill] x y
+    set key "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]"
+    dict set fill_grid $key [lsearch -all -inline -not -exact [dict get $fill_grid $key] $fill]
+    odb::dbInst_destroy $fill
+  }
+  foreach place $places {
+    lassign $place inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    [region_of [center $inst]] addInst $inst
+  }
+  note "eco: island $stem, [llength $members] cells in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
+  lappend islands [list $region $stem $point $members]
+  lappend spare_cells {*}$members
+}
+close $listing
+foreach inst $spare_cells { $inst setDoNotTouch 1 }
+
+# coverage after legalization, from each island's centre
+proc island_center {members} {
+  set boxes [lmap inst $members {$inst getBBox}]
+  list [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2}]
+}
+set centers [dict create]
+set worst_shift 0
+foreach entry $islands {
+  lassign $entry region stem point members
+  set middle [island_center $members]
+  dict lappend centers $region $middle
+  set worst_shift [expr {max($worst_shift, [distance $point $middle])}]
+}
+note [format "eco: %d islands, %d spare cells, island centres within %.1f um of their sites" [llength $islands] [llength $spare_cells] [ord::dbu_to_microns $worst_shift]]
+set spare_set [dict create]
+foreach inst $spare_cells { dict set spare_set $inst 1 }
+set worst [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [is_fill $inst] || [dict exists $spare_set $inst]} continue
+  set point [center $inst]
+  set region [coverage_region $point]
+  if {![dict exists $centers $region]} { error "region $region has no island" }
+  set least inf
+  foreach middle [dict get $centers $region] { set least [expr {min($least, [distance $point $middle])}] }
+  if {![dict exists $worst $region] || $least > [lindex [dict get $worst $region] 0]} {
+    dict set worst $region [list $least [plain [$inst getName]]]
+  }
+}
+set far 0
+dict for {region entry} $worst {
+  lassign $entry least name
+  note [format "eco: region %-8s %2d islands, farthest cell %.1f um (%s)" $region [llength [dict get $centers $region]] [ord::dbu_to_microns $least] $name]
+  if {$least > $reach_um * $dbu} { incr far }
+}
+if {$far} { error "$far regions have cells farther than $reach_um um from an island" }
+
+# 4. Fill back, new fill, and a new global route of the touched nets
+set new_cells [concat $revision_all $spare_cells]
+reroute_touched [finish_placement $new_cells]
+
+save_stage eco_place
