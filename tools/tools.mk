@@ -18,3 +18,12 @@ picture = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash
 
 # $(call stream,SCRIPT,ARGUMENTS,LOG): the GDS merge
 stream = klayout -zz -r $(1) $(2) > $(3) 2>&1
+
+# Options of the layout tool's own, which the layout scripts take from the environment: the
+# router's count of the violations in place, extraction for the timer, and an antenna cure by
+# metal bridges alone, since the router's default cure may add a repeater, which a metal-only
+# change must not.
+ROUTER_CHECK_OPTIONS := -check_only
+EXTRACTION_OPTIONS := -for_timing
+METAL_ROUTE_OPTIONS := -bridge_antennas
+export ROUTER_CHECK_OPTIONS EXTRACTION_OPTIONS METAL_ROUTE_OPTIONS
