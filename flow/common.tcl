@@ -30,6 +30,14 @@ proc routing_adjustments {{cut 0.0}} {
 
 file mkdir $build/reports
 
+# Options that only the layout tool knows, given by the make include of the tools
+proc tool_options {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
 # Runs a global route and returns its overflow over the adjusted capacity: gcell edges and tracks.
 # The congestion report is written only where the route overflows, so an old one is removed first.
 proc route_globally {report args} {

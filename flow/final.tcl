@@ -12,7 +12,7 @@ check_placement -verbose
 
 # The router checks its own wiring once more; the counts go to the stage's figures.
 utl::teeStringBegin
-detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+detailed_route {*}[tool_options ROUTER_CHECK_OPTIONS] -output_drc $build/reports/final_drc.rpt
 set log [utl::teeStringEnd]
 set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
 if {$markers eq ""} {

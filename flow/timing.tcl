@@ -20,7 +20,7 @@ read_constraints [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 # writes nothing back.
 if {$routed} {
   restore_cut_resistances
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics {*}[tool_options EXTRACTION_OPTIONS] -ext_model_file $platform/rcx_patterns.rules
   set parasitics extracted
 } else {
   estimate_parasitics -placement
