@@ -6,6 +6,22 @@ set new_count 0
 set new_nets {}
 set removed_fill {}
 
+# The start database with both modes at both corners. The global router follows every edit from
+# here on, so that only changed nets get new routes.
+proc open_eco {} {
+  global block db dbu by_name
+  open_scenes base
+  set block [ord::get_db_block]
+  routing_adjustments
+  global_route -start_incremental
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [plain [$inst getName]] $inst
+  }
+}
+
 proc note {text} {
   puts $text
   puts $::report $text

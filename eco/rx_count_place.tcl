@@ -16,19 +16,7 @@ set window_half_um 45
 set prefix eco_rx_count
 set report [open $build/reports/eco_place.txt w]
 
-open_scenes base
-set block [ord::get_db_block]
-
-# The global router follows every edit from here on, so that only changed nets get new routes.
-routing_adjustments
-global_route -start_incremental
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-set by_name [dict create]
-foreach inst [$block getInsts] {
-  dict set by_name [plain [$inst getName]] $inst
-}
+open_eco
 
 # The counter goes to the emptiest window of 60 um near the read-data register, within the south
 # region, where the fill shows free sites.

@@ -107,7 +107,7 @@ flow-timing:
 	$(call run_stage,timing_$(CHECKPOINT)_shift_fast,$(TIMING_INPUTS) $(SHIFT_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_shift_fast.summary.txt,$(call timing_stage,$(CHECKPOINT),shift,fast))
 
 flow-check:
-	$(call run_stage,check_$(CHECKPOINT),$(FLOOR_CHECK_DESIGN) $(FLOOR_CHECK),$(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt,CHECK_DESIGN=$(FLOOR_CHECK_DESIGN) $(call layout,$(FLOOR_CHECK),$(FLOW_LOGS)/check_$(CHECKPOINT).log) && grep -E '^(ok|MISS) |misses' $(FLOW_LOGS)/check_$(CHECKPOINT).log > $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt)
+	$(call run_stage,check_$(CHECKPOINT),$(FLOOR_CHECK_DESIGN) $(FLOOR_CHECK) scripts/spare_cells.tcl,$(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt,CHECK_DESIGN=$(FLOOR_CHECK_DESIGN) $(call layout,$(FLOOR_CHECK),$(FLOW_LOGS)/check_$(CHECKPOINT).log) && grep -E '^(ok|MISS) |misses' $(FLOW_LOGS)/check_$(CHECKPOINT).log > $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt)
 
 flow-picture:
 	$(call run_stage,picture,$(PLACED_DEF) flow/image.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/thp_codec_placed.png,IMAGE_STAGE=place $(call picture,flow/image.tcl,$(FLOW_LOGS)/picture.log))

@@ -228,18 +228,7 @@ proc is_buffer {inst} {
   }
   return 0
 }
-proc is_tied_spare {inst} {
-  if {![string match spare_* [$inst getName]]} { return 0 }
-  foreach pin {D SCD SCE CLK} {
-    set iterm [$inst findITerm $pin]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-    set drivers [lmap one [$net getITerms] { expr {[$one isOutputSignal] ? [[[$one getInst] getMaster] getName] : [continue]} }]
-    if {$drivers ne "sg13g2_tielo"} { return 0 }
-  }
-  set net [[$inst findITerm Q] getNet]
-  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
-}
+source [file join [file dirname [info script]] spare_cells.tcl]
 # The scan data pins and ports that a net reaches, through buffers and inverter pairs.
 proc reached {net {inverted 0}} {
   set found {}

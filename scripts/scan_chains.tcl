@@ -37,21 +37,7 @@ proc is_inverter {inst} {
   string match sg13g2_inv_* [[$inst getMaster] getName]
 }
 
-# spare flop: named spare_*, D, SCD, SCE and CLK on nets driven by a tie-low cell, Q open
-proc is_tied_spare {inst} {
-  if {![string match spare_* [$inst getName]]} { return 0 }
-  foreach pin {D SCD SCE CLK} {
-    set iterm [$inst findITerm $pin]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-    set drivers [lmap one [$net getITerms] {
-      expr {[$one isOutputSignal] ? [[[$one getInst] getMaster] getName] : [continue]}
-    }]
-    if {$drivers ne "sg13g2_tielo"} { return 0 }
-  }
-  set net [[$inst findITerm Q] getNet]
-  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
-}
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # scan loads of a net through buffers and inverter pairs: SCD pins and scan outputs
 proc scan_loads {net} {

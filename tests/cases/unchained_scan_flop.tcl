@@ -12,7 +12,7 @@ set flop_case [expr {[info exists ::env(FLOP_CASE)] ? $::env(FLOP_CASE) : "plain
 
 switch $flop_case {
   plain { set prefix unchained }
-  spare_loaded { set prefix spare_south_9 }
+  spare_loaded { set prefix spare_south_99 }
   default {
     puts "unknown FLOP_CASE $flop_case"
     exit 1
