@@ -51,7 +51,7 @@ define scan_chains
 	mv $(3).part $(3) && mv $(2).part $(2)
 endef
 
-$(SCAN_CHAINS) $(SCAN_ORDER) &: $(SCAN_DESIGN) scripts/scan_chains.tcl
+$(SCAN_CHAINS) $(SCAN_ORDER) &: $(SCAN_DESIGN) scripts/scan_chains.tcl scripts/spare_cells.tcl
 	$(call scan_chains,$<,$(SCAN_CHAINS),$(SCAN_ORDER),$(SCAN_BUILD)/chains_$(SCAN_STAGE).log)
 
 scan-netlist: $(SCAN_NETLIST) $(SCAN_CHAINS)
