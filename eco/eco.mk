@@ -57,8 +57,10 @@ eco-stages:
 	$(MAKE) --no-print-directory flow-timing flow-check flow-record CHECKPOINT=final
 	@grep -h '^eco' $(FLOW_BUILD)/reports/eco_place.txt $(FLOW_LOGS)/route.log
 
-# The ECO's sign-off checks of the sources and the wrap test of RX_COUNT, beside those of 1.0 in CI
-ECO_CI_CHECKS ?= design,bench,mutants,coverage
+# The ECO's sign-off checks of the sources and the wrap test of RX_COUNT, beside those of 1.0 in CI.
+# Mutants and coverage of the counter run on the 1.2 sources, which hold the same logic, to keep
+# CI within its time.
+ECO_CI_CHECKS ?= design,bench
 eco-source-checks: eco-sources
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_CI_CHECKS) --out $(SIGNOFF_OUT)/eco_ci
 	$(MAKE) --no-print-directory rx-count-wrap
@@ -117,8 +119,9 @@ spares-stages:
 	@grep -h '^eco' $(FLOW_BUILD)/reports/eco_place.txt $(FLOW_LOGS)/route.log
 
 # The sign-off checks of the 1.2 sources, beside those of 1.0 and 1.1 in CI
+SPARES_CI_CHECKS ?= design,bench,mutants,coverage
 spares-source-checks: spares-sources
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_CI_CHECKS) --out $(SIGNOFF_OUT)/spares_ci
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) --only $(SPARES_CI_CHECKS) --out $(SIGNOFF_OUT)/spares_ci
 
 # Sign-off of 1.2 and our own checks on its layout
 spares-signoff: spares

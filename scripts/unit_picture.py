@@ -20,6 +20,8 @@ UNITS = [
     (("u_survivor",), (44, 160, 44), "survivor write and capture"),
     (("u_traceback", "u_rx_output"), (23, 190, 207), "traceback, payload output"),
     (("u_lms",), (188, 189, 34), "LMS updater"),
+    (("spare_",), (0, 0, 0), "release 1.2 ECO: spare islands"),
+    (("eco_revision", "u_reg_file.u_revision"), (255, 0, 255), "release 1.2 ECO: revision ties and version gates"),
     (("eco_rx_count", "u_reg_file.rx_count", "u_reg_file.u_rx_count_gate"), (255, 0, 255), "release 1.1 ECO: receive symbol count"),
     (("u_reg_file", "u_reg_port", "u_reset"), (31, 119, 180), "register file and port, resets"),
 ]

@@ -112,23 +112,29 @@ test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off checks of the sources (lock, design, testbench, mutants,
-coverage) for release 1.0 and, on the patched copy, for release 1.1 with the
-RX_COUNT wrap test, the flow through placement with its floorplan and scan
-check, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off of the constraints on the placed design. Other targets:
+coverage) for release 1.0, the design and testbench checks of the 1.1 copy
+with the RX_COUNT wrap test, the design, testbench, mutant and coverage checks
+of the 1.2 copy, the flow through placement with its floorplan and scan check,
+the equivalence proof of the placed netlist against the RTL, and the early
+sign-off of the constraints on the placed design. The mutants and coverage of
+the counter run on the 1.2 copy only, which holds the same logic, so that CI
+stays within 20 minutes; `make signoff` runs them on all three. Other targets:
 
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, with timing and checks |
 | `make gds` | clock trees, repair, routing, fill and the merged GDS of release 1.0 |
 | `make eco` | release 1.1: the patched copy, its synthesis, and the ECO on the routed 1.0 database to its GDS (`build/eco`) |
-| `make signoff` | the 1.0 flow and its full sign-off run (`signoff-1.0`), then the ECO and its sign-off (`eco-signoff`), each followed by the scan flush, the reset check, the clock report and the routing headroom report; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both |
-| `make release`, `make release-1.0` | the sign-off release bars of 1.1 or of 1.0 on the same build |
-| `make handoff` | the views of release 1.1 and their checks against sign-off (`HANDOFF_RELEASE=1.0` for those of 1.0) |
-| `make eco-source-checks`, `make rx-count-wrap` | the 1.1 sign-off checks of the sources; the RX_COUNT wrap test |
+| `make spares` | release 1.2: the copy with both patches, its synthesis, and the ECO on the routed 1.1 database to its GDS (`build/spares`) |
+| `make signoff` | the 1.0 flow and its full sign-off run (`signoff-1.0`), then each ECO and its sign-off (`eco-signoff`, `spares-signoff`), each followed by the scan flush, the reset check, the clock report and the routing headroom report, and for 1.2 the spare report; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three |
+| `make release`, `make release-1.1`, `make release-1.0` | the sign-off release bars of 1.2, 1.1 or 1.0 on the same build |
+| `make handoff` | the views of release 1.2 and their checks against sign-off (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones) |
+| `make spare-report`, `make spare-report-bad` | the spare islands of the 1.2 layout: coverage, ties, clock leaves, route usage; the same on a copy without the south islands, which must fail |
+| `make metal-rehearsal` | a metal-only change rehearsed on a scratch copy of the 1.2 layout, with sign-off's frozen, routing and antenna checks |
+| `make eco-source-checks`, `make spares-source-checks`, `make rx-count-wrap` | the 1.1 and 1.2 sign-off checks of the sources; the RX_COUNT wrap test |
 | `make clock-report` | insertion delay and skew of each clock, and each SRAM's clock lead and input hold, at both corners and modes |
-| `make route-margin` | global-route headroom and layer usage by region after the tree (of 1.0; `FLOW_BUILD=build/eco MARGIN_STAGE=eco_place` for 1.1) |
-| `make floorplan-picture` | the picture above (`FLOW_BUILD=build/eco` for 1.1) |
+| `make route-margin` | global-route headroom and layer usage by region after the tree (of 1.0; `FLOW_BUILD=build/eco MARGIN_STAGE=eco_place` for 1.1, `FLOW_BUILD=build/spares` for 1.2) |
+| `make floorplan-picture` | the picture above (`FLOW_BUILD=build/spares`; `build/eco` for 1.1, the default for 1.0) |
 | `make sim`, `make unit` | testbench runs and the precoder unit test in the simulator |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain and four-state reset check on netlists |
 | `make equiv` | equivalence of the placed netlist with the RTL |
