@@ -5,8 +5,9 @@ The plan was checked against the requirements by working concrete cases
 through it. Each finding below has its failing case. The fix is in the
 specification, and the last column names the testbench run or flow run that
 covers it (bench runs are named by their ``+test=`` argument). R1 to R11 come
-from the first reading and S1 to S4 from a second one. E1 to E5 come from the
-reading of the plan for release 1.1 and have their own section.
+from the first reading and S1 to S4 from a second one. E1 to E5 and G1 to G6
+come from the readings of the plans for releases 1.1 and 1.2 and have sections
+of their own.
 
 .. list-table::
    :header-rows: 1
@@ -236,5 +237,107 @@ The reading also worked through these points and found them sound:
   and the north band
 - the inputs that build the 1.0 database, unchanged since the layout commit
   of the release
+
+No requirement was eased.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the version field from tie cells and adds spare islands, as
+an ECO on the routed 1.1 database. Its plan was read in the same way, with the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A later fix that adds a register clocks a spare flop through its
+       island's buffer, one buffer later than the flop that launches its data.
+       In release 1.1 such endpoints had -0.035 ns of hold slack before repair
+       and needed delay cells, but a metal change can add no cell. One buffer
+       per island also cannot be both a new clock leaf and a repeater.
+     - serious
+     - Two ``sg13g2_buf_4`` and two delay cells in every island. The spare
+       report names the nearest clock leaf with room for each island.
+     - the metal-only rehearsal (a spare flop clocked through its island's
+       buffer, hold closed with the island's delay cell, the frozen check
+       with the base layers kept passing)
+   * - G2
+     - A long new route into a spare input (150 um or more on Metal4 or
+       Metal5) breaks the antenna rule. The router would then insert diodes,
+       which adds cells and fails the comparison of the base layers.
+     - moderate
+     - Two ``sg13g2_antennanp`` in every island, left unconnected. A metal
+       change connects a spare diode or lets the route change layer, and never
+       runs diode insertion.
+     - the rehearsal's route of about 300 um into a spare gate, with no
+       antenna violation and the base layers unchanged
+   * - G3
+     - Coverage was measured straight through the SRAM stack. A cell below
+       bank 0 in the middle of the stack lies about 141 um from an island in
+       channel 1, but about 925 um from it by wire, round the stack.
+     - moderate
+     - A cell counts only the islands of its own coverage region, and the
+       strip and each channel are regions of their own.
+     - the spare report on the 1.2 database, and its bad case with the south
+       islands removed, which fails
+   * - G4
+     - The spare flops are scan flops on no chain. The chain tracer stops on
+       them and the floorplan check's chain coverage misses, so the ECO stops
+       before sign-off.
+     - serious
+     - Both leave out a ``spare_`` flop only when its D, SCD, SCE and CLK are
+       on tie-low nets and its Q is open. They print the count and still fail
+       on any other scan flop that is on no chain.
+     - scan flush (``make scan-shift``) and floorplan check on the 1.2
+       database, and a copy with one more unchained scan flop (named plainly,
+       or named as a spare with a load on Q), which fails both
+   * - G5
+     - The plan had bits 15..8 of the read data synthesized again, but the
+       cone extraction of release 1.1 ends each cone at the registers of the
+       base design, so the cone was empty. The 1.1 version cells sit on live
+       paths: the worst shift-mode setup path of 1.1 runs through them from
+       ``held_address[1]`` to ``read_data[8]``, at +1.240 ns against the
+       7.5 ns bound of the crossing, and a cone placed without repair in release 1.1 stood at
+       -2.77 ns. The ID decode would also have driven 9 loads against the
+       limit of 8.
+     - serious
+     - A change of its own: the two version cells removed, an a21o on bits 9
+       to 15 and a mux on bit 8, the decode behind one buffer, and a repair
+       round on the D pins of the read-data register.
+     - setup and hold of these endpoints before and after the repair in the
+       ECO's log, sign-off's slack (shift mode, slow corner), electrical and
+       equivalence checks, and ID 0x54480305 read by the testbench on the
+       final netlist (gate simulation)
+   * - G6
+     - Sign-off's frozen check fails an exception pattern that matches no
+       change. The new ties and spare gates are neither cells of the start
+       nor on a clock net, so patterns for them would fail the check.
+     - moderate
+     - The exceptions list exactly the changes that the check reports, each
+       with its reason: the two removed version cells and the spare flops.
+     - the frozen check alone and verbose on the 1.2 configuration, then the
+       full sign-off run
+
+The reading also worked through the fill that the islands replace and found
+it sound: it needs no exception in the frozen table, where the placement is
+kept. One more point was
+found while building the change: bit 8 needs a mux rather than an OR, because
+the 1.0 read logic returns 1 on that bit during an ID read (G5).
+
+One point is left open. Release 1.1 joined the counter flops to chains 3 to 6
+after flops in the receive column, so those links detour 1,052 to 1,895 um to
+the south region (1,895 um for chain 6, after
+``u_rx_front.class_error_q[25]``). The worst hold path of 1.1 and of 1.2 is
+the link of chain 4, from ``u_branch_metric.tent_decision_q[7]`` to
+``u_reg_file.rx_count[16]`` (+0.099 ns and +0.095 ns at the fast corner).
+Release 1.2 leaves the chains as they are, because stitching them again would
+reroute scan nets across the block.
 
 No requirement was eased.

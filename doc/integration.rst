@@ -6,7 +6,134 @@ framer (west) and the demodulator front end (east). It takes two asynchronous
 clocks, ``sym_clk`` at 133 MHz and ``ctl_clk`` at 50 MHz, one supply pair and
 a scan interface. The figures on this page come from release 1.0, the routed
 layout of the commit that the README names, and its sign-off run, unless they
-are marked as those of release 1.1.
+are marked as those of release 1.1 or 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is the tapeout layout. It reads version 0x03 in ID (0x54480305)
+and carries 67 islands of spare cells, so that a later fix can be made in the
+metal layers alone. It is an ECO on the routed layout of 1.1, so the outline,
+the pins, their order and every 1.1 cell keep their places. For the chip this
+changes:
+
+- The register map, in the version field of ID only.
+- The layout. 1,767 new cells stand in free sites, where they replace fill:
+  1,742 in the spare islands, 16 tie cells for the version field, eight
+  read-data gates and one buffer. The two version cells of 1.1 are gone. Every
+  layer from the cells up to Metal5 differs from 1.1, so the chip must take the
+  1.2 GDS and all the 1.2 views together, never a mix with an earlier release.
+- The views. ``make handoff`` now writes those of 1.2 into
+  ``build/handoff/1.2``. ``HANDOFF_RELEASE=1.1`` gives those of 1.1 in
+  ``build/handoff/1.1`` and ``HANDOFF_RELEASE=1.0`` those of 1.0 in
+  ``build/handoff``. The netlist and the GDS contain the spare cells.
+
+The scan chains, the clock trees and the port budgets are those of 1.1. The
+spare flops join no chain and no clock tree, since their scan and clock pins
+are tied low.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Every standard cell lies within 150 um (Manhattan) of the centre of an island
+in its own region. The stack's strip and channels count as regions of their
+own, since no wire crosses an SRAM below Metal5, so a spare on the far side of
+a bank is out of reach. The spare report (``make spare-report``) lists every
+island with its centre and cells, and for each the nearest ``sym_clk`` leaf
+with room for one more sink. Of the 567 leaves of ``sym_clk``, 290 have room.
+None of the 13 leaves of ``ctl_clk`` does, so for the islands of the south
+region the report names the nearest branch of that tree with room instead.
+
+=========== ======= ================================ ==============================
+region      islands where                            farthest cell from an island
+=========== ======= ================================ ==============================
+north       19      north band, full width           140.2 um
+receive     19      receive column                   144.4 um
+south       10      below the stack                  136.0 um
+west        5       west strip                       131.7 um
+strip       4       rows below bank 0                131.5 um
+channel1    5       between banks 1 and 2            130.7 um
+channel2    5       between banks 3 and 4            134.1 um
+=========== ======= ================================ ==============================
+
+Each island holds the same 26 cells, named
+``spare_<region>_<island>_<kind>_<n>`` (for example ``spare_west_2_mux2_1``):
+
+================================================== =========================================
+cells                                              use
+================================================== =========================================
+2 ``sg13g2_inv_2``, 2 ``sg13g2_nand2_2``,          logic
+2 ``sg13g2_nor2_2``, ``sg13g2_nand3_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_and2_2``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_2``
+2 ``sg13g2_buf_4``                                 a new clock leaf and a repeater
+2 ``sg13g2_dlygate4sd3_1``                         hold of a new register
+2 ``sg13g2_sdfrbpq_1``                             scan flops with reset, on no chain
+2 ``sg13g2_antennanp``                             antenna diodes, unconnected
+5 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``             every input tied low, the flops'
+                                                   RESET_B high
+================================================== =========================================
+
+The outputs of the spares are open and every spare and tie is dont_touch. The
+spares are not tested, since they are on no scan chain and drive nothing, so
+a defect in one shows only once a change puts it to use. Until then they only
+leak: 5.2 nW per island and 349 nW for all 67 at the typical corner, from the
+kit's Liberty. They take 25,042 um2, 1.7% of the core.
+
+Setting a version bit
+~~~~~~~~~~~~~~~~~~~~~
+
+Bit i of the version field (bit 8+i of ID) is the net
+``u_reg_file.version[i]``. Beside the read-data register stand its two ties,
+``u_reg_file.u_revision.g_bit[i].u_high`` (``sg13g2_tiehi``, output L_HI) and
+``u_reg_file.u_revision.g_bit[i].u_low`` (``sg13g2_tielo``, output L_LO). The
+net is connected to the tie of the bit's value and the other tie's output is
+open. In release 1.2 bits 0 and 1 hang on ``u_high`` and bits 2 to 7 on
+``u_low``. A bit is changed by moving the net's Metal1 and Metal2 connection
+from the output of one tie of the pair to the other. Version 0x04, for
+example, moves bits 0 and 1 to ``u_low`` and bit 2 to ``u_high``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on release 1.2 that needs new masks for the metal layers only follows
+these steps (``eco/metal_edit.tcl`` holds the procedures for them):
+
+1. Start from the routed 1.2 database, with its final DEF for the comparison
+   at the end.
+2. Reconnect pins of spare and tie cells only. No cell is added, moved,
+   removed or resized, fill and diodes included, and diode insertion is never
+   run. The script records every cell with its master and place at the start,
+   compares them after each route and stops on any difference.
+3. Inside an incremental global route, remove the wires of every touched net
+   and route them globally again, with no overflow.
+4. Route the touched nets in detail on Metal2 to Metal5.
+5. Check antennas. Where a long route breaks the rule, the router moves part
+   of it to another layer, or the net takes a spare diode of the nearest
+   island and is routed again.
+6. Run the router's check, which must find no violation.
+7. Write the final database and the GDS with the flow's final stage, which
+   adds no cell.
+8. Count the cells of the final database against the start, and time the
+   changed paths and the whole design, extracted, in both modes at both
+   corners. No slack may be negative.
+9. Run sign-off's frozen check against the final DEF of 1.2 with the base
+   layers kept, beside its routing and antenna checks. The frozen check leaves
+   out cells with no connection, so a tie that gains its connection counts as
+   an added cell and the other one as removed. Unchanged base layers are what
+   show that the change is metal-only.
+
+``make metal-rehearsal`` runs three such edits (``eco/metal_rehearsal.tcl``)
+on a scratch copy of release 1.2 in ``build/metal_rehearsal``. It clocks a
+spare flop through its island's buffer from the nearest ``sym_clk`` leaf with
+room and feeds it through the island's delay cell, routes a net about 300 um
+into a spare gate, and moves one version bit to the other tie of its pair
+(``METAL_VERSION_BIT``, 0 by default). Its configuration
+(``signoff/thp_codec_metal_rehearsal.toml``) is the model for a real change.
+In run 15 it changed no cell, closed hold at the spare flop with the island's
+delay cell, left no antenna violation on the long route, and passed the frozen
+check with the base layers kept.
 
 Release 1.1
 -----------
@@ -26,8 +153,8 @@ the chip this changes:
   and 240 nets got new wires. Every layer from the cells up to Metal5
   differs from 1.0 there. The chip must take the 1.1 GDS
   and all the 1.1 views together, never a mix with 1.0.
-- The views. ``make handoff`` writes those of 1.1 into ``build/handoff/1.1``,
-  and ``make handoff HANDOFF_RELEASE=1.0`` those of 1.0 into
+- The views. ``make handoff HANDOFF_RELEASE=1.1`` writes those of 1.1 into
+  ``build/handoff/1.1``, and ``HANDOFF_RELEASE=1.0`` those of 1.0 into
   ``build/handoff``.
 - The clock insertion of ``sym_clk``. The counter's gated branch is the
   latest part of the tree (table below). The port registers and their budgets
@@ -37,7 +164,8 @@ Views
 -----
 
 ``make handoff`` writes every view from the signed-off database of release
-1.1 into ``build/handoff/1.1`` (``HANDOFF_RELEASE=1.0`` gives those of 1.0 in
+1.2 into ``build/handoff/1.2`` (``HANDOFF_RELEASE=1.1`` gives those of 1.1 in
+``build/handoff/1.1`` and ``HANDOFF_RELEASE=1.0`` those of 1.0 in
 ``build/handoff``). The timing views come in two modes: ``func`` for normal
 operation and ``shift`` for scan shift with ``scan_en`` and ``scan_mode``
 high.
@@ -72,7 +200,8 @@ wrapper with the budgets, drivers and loads of the specification. The worst
 setup and hold slack of each port group (west, east, register port, scan)
 agreed with sign-off's timing of the routed layout within 12 ps for release
 1.1 and 15 ps for release 1.0, in both modes at both corners, and the check
-allows 20 ps.
+allows 20 ps. The views of release 1.2 take the same check when they are
+built.
 
 Outline and pins
 ----------------
@@ -110,22 +239,33 @@ that the table in the interface description gives. The figures are late
 arrivals with the 5% derate at the block's register clock pins, from
 ``make clock-report`` with sign-off's parasitics:
 
-========= ======= ====== ========== ============== ============== ==========
-clock     release corner registers  least (ns)     greatest (ns)  skew (ns)
-========= ======= ====== ========== ============== ============== ==========
-sym_clk   1.0     slow   3,922      1.514          1.879          0.365
-sym_clk   1.0     fast   3,922      0.634          0.800          0.165
-sym_clk   1.1     slow   3,954      1.514          2.530          1.016
-sym_clk   1.1     fast   3,954      0.634          1.022          0.387
-ctl_clk   both    slow   104        0.398          0.408          0.010
-ctl_clk   both    fast   104        0.177          0.184          0.006
-========= ======= ====== ========== ============== ============== ==========
+========= ======== ====== ========== ============== ============== ==============
+clock     release  corner registers  least (ns)     greatest (ns)  skew (ns)
+========= ======== ====== ========== ============== ============== ==============
+sym_clk   1.0      slow   3,922      1.514          1.879          0.365
+sym_clk   1.0      fast   3,922      0.634          0.800          0.165
+sym_clk   1.1      slow   3,954      1.514          2.530          1.016
+sym_clk   1.1      fast   3,954      0.634          1.022          0.387
+sym_clk   1.2      slow   3,954      1.515          2.544          1.030
+sym_clk   1.2      fast   3,954      0.634          1.026          0.392
+ctl_clk   1.0, 1.1 slow   104        0.398          0.408          0.010
+ctl_clk   1.0, 1.1 fast   104        0.177          0.184          0.006
+========= ======== ====== ========== ============== ============== ==============
 
 In release 1.1 the 32 counter flops hang on a clock gate of their own, whose
 branch arrives at 2.244 to 2.530 ns at the slow corner and 0.901 to 1.022 ns
-at the fast one, with a worst clock slew of 80 ps (slow). The upper bytes of
-the counter are clocked later on purpose, which gives the carry of its
-incrementer more time. The rest of the tree and its figures are those of 1.0.
+at the fast one, with a worst clock slew of 80 ps (slow). This branch stretches
+the range of ``sym_clk`` from 1.514 to 1.879 ns in release 1.0 to 1.514 to
+2.530 ns (slow). Its upper bytes are clocked late on purpose: the leaf of bits
+16 to 23 is fed through one more buffer and that of bits 24 to 31 through two,
+which gives the carry through the incrementer, about 30 gates long, more time.
+The rest of the tree and its figures are those of 1.0. Release 1.2 adds no
+register to either tree, since the spare flops' clock pins are tied low. The
+router of the 1.2 ECO moved part of the wire of the branch net
+``clkbuf_5_7__f_sym_clk`` next to the read-data register (2.6 fF more), so the
+counter's branch arrives 14 ps later than in 1.1, at 2.258 to 2.544 ns (slow)
+and 0.906 to 1.026 ns (fast) in run 15. The ``ctl_clk`` figures of 1.2 are
+within 1 ps of those above.
 
 Each clock pin drives one ``sg13g2_buf_16`` next to the pin, which starts the
 block's tree. The SRAM clock pins are taken from earlier points of the tree,
@@ -147,11 +287,14 @@ the signed-off period, over the workload run of the testbench: 4,000 payload
 words of 256-QAM at one word per cycle, with the transmit output looped back
 into the receive input and the LMS updater running (35.7 us). The SRAMs take
 25.5 mW of it and the clock trees 8.3 mW. Release 1.1 reads 71.9 mW on the
-same workload, and its static drop is the same 0.33%. The static drop of 0.33% (3.93 mV)
-rests on horizontal TopMetal2 straps at a pitch of 200 um per net, ``VDD`` at
-y = 100, 300, 500, 700 and 900 um and ``VSS`` at y = 200, 400, 600 and 800 um
-from the block's lower edge, with the block fed only at those crossings
-(``scripts/power_sources.py`` writes the feed points). The limit of 3% per
+same workload, and its static drop is the same 0.33%. Release 1.2 reads
+71.9 mW (run 15), of which its spare cells' leakage is 349 nW.
+
+The static drop of 0.33% (3.93 mV) rests on horizontal TopMetal2 straps at a
+pitch of 200 um per net, ``VDD`` at y = 100, 300, 500, 700 and 900 um and
+``VSS`` at y = 200, 400, 600 and 800 um from the block's lower edge, with the
+block fed only at those crossings (``scripts/power_sources.py`` writes the feed
+points). The limit of 3% per
 rail is the specification's for the whole supply, so a chip whose grid drops
 more above the block must take that from its own share.
 
@@ -177,7 +320,8 @@ Scan
 
 The block has full scan in eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold 560 or 561 flops each on ``sym_clk`` in
-release 1.0, and 565 each but one of 564 in release 1.1. Chain 7 holds 104
+release 1.0, and 565 each but one of 564 in releases 1.1 and 1.2. The 134
+spare flops of release 1.2 are on no chain. Chain 7 holds 104
 flops on ``ctl_clk``, so no chain crosses a clock domain and
 there is no lock-up latch. Shift is timed with both clocks at 40 ns and a port
 budget of 9 ns on every pin. ``make scan-shift`` flushes a pattern through
@@ -220,6 +364,8 @@ What was not checked
 - The wrap of RX_COUNT from 2^32-1 to 0 was simulated on the RTL only, by a
   testbench that preloads the count. The gate-level runs count to about
   4,000.
+- The spare cells of release 1.2 are not tested, by scan or otherwise, since
+  they are on no chain and their outputs are open.
 - Equivalence (sign-off's and the project's own) is checked in functional mode
   with scan held off. Scan shift rests on the flush simulation.
 - The power figure rests on the testbench's workload, simulated without cell

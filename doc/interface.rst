@@ -5,9 +5,11 @@ This is what the chip sees of ``thp_codec``: its ports, its register map and
 the protocol of the register port. Together with the specification it is
 meant to be complete enough to write a testbench from.
 
-It covers both releases of the block. Release 1.1 adds one register, the
-receive symbol count RX_COUNT, and raises the version field of ID. Ports,
-protocol and every other register are the same as in release 1.0.
+It covers the three releases of the block. Release 1.1 adds one register,
+the receive symbol count RX_COUNT, and raises the version field of ID. Release
+1.2 raises the version field again and changes nothing else that the chip
+sees. Ports, protocol and every other register are the same as in release
+1.0.
 
 Ports
 -----
@@ -86,8 +88,9 @@ ignores writes, and so does 0x08 in release 1.0. Taps beyond L = 5 (addresses
 ======= ============== ====== ======================================================== ==================
 address name           access fields                                                   reset
 ======= ============== ====== ======================================================== ==================
-0x00    ID             RO     31..16 0x5448, 15..8 version, 7..0 tap count L           0x54480205 (1.1)
-                              (version 0x02 in release 1.1, 0x01 in release 1.0)       0x54480105 (1.0)
+0x00    ID             RO     31..16 0x5448, 15..8 version, 7..0 tap count L           0x54480305 (1.2)
+                              (version 0x03 in release 1.2, 0x02 in release 1.1,       0x54480205 (1.1)
+                              0x01 in release 1.0)                                     0x54480105 (1.0)
 0x01    CTRL           RW     0 TX_EN, 1 RX_EN, 2 LMS_EN                                0
 0x02    MODE           RW     1..0 QAM mode: 0 16-QAM, 1 64-QAM, 2 256-QAM             0
 0x03    BANK           RW     0 selected bank (0 A, 1 B). A write applies the bank     0
@@ -96,7 +99,7 @@ address name           access fields                                            
 0x05    SWITCH_COUNT   RO     31..0 transmit count of the first X of the last switch   0
 0x06    TX_COUNT       RO     31..0 symbols sent since reset                           0
 0x07    LMS_CTRL       RW     3..0 step exponent mu, 8 CLEAR (write 1, reads 0)         0
-0x08    RX_COUNT       RO     31..0 symbols received since reset (release 1.1 only)    0
+0x08    RX_COUNT       RO     31..0 symbols received since reset (from release 1.1)    0
 0x10+k  TAP_A[k+1]     RW     9..0 real part, 25..16 imaginary part of tap k+1         0
 0x20+k  TAP_B[k+1]     RW     as TAP_A                                                 0
 0x30+k  LMS_EST[k+1]   RO     15..0 AI[k+1] bits 23..8, 31..16 AQ[k+1] bits 23..8      0
@@ -104,6 +107,11 @@ address name           access fields                                            
 
 k runs from 0 to L-1. Unused bits read 0. Tap fields are two's complement with
 8 fraction bits.
+
+From release 1.2 on, each bit of the version field is driven by one of a pair
+of tie cells, high or low, beside the read-data register. A later release
+that changes the metal layers only can therefore still give itself a new
+version by moving a bit to the other tie of its pair.
 
 Status bits:
 
@@ -114,7 +122,7 @@ Status bits:
   the bank of X or of X1.
 - MODE_REFUSED and TAP_REFUSED are sticky and cleared by writing 1 to them.
 
-Receive symbol count (release 1.1):
+Receive symbol count (releases 1.1 and 1.2):
 
 - RX_COUNT counts the equalized symbols that the receive path takes. A
   symbol is taken when ``rx_sym_valid`` is high at a rising edge of
@@ -133,7 +141,7 @@ Where requests meet
 
 Only one register access is in progress at a time, so requests never meet each
 other. They meet the datapaths as follows. The rows on RX_COUNT apply to
-release 1.1.
+releases 1.1 and 1.2.
 
 ======================================== ==============================================================
 case                                     outcome

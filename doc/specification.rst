@@ -14,10 +14,12 @@ symbol clock, so 256-QAM carries 7 x 133 = 931 Mb/s of payload.
 
 The port list, the register map and the register-port protocol are in the
 interface description. This document gives the arithmetic, the pipelines, the
-clocking and reset behaviour, and the floorplan, all of which hold for both
-releases. Release 1.1 adds a count of received symbols and is built as a
+clocking and reset behaviour, and the floorplan, all of which hold for every
+release. Release 1.1 adds a count of received symbols and is built as a
 change to the routed layout of release 1.0, as the section Release 1.1
-describes.
+describes. Release 1.2, the tapeout layout, takes the version field from tie
+cells and adds spare cells for later metal-only changes, as a change to the
+routed layout of release 1.1 (section Release 1.2).
 
 Clocks and modes
 ----------------
@@ -631,3 +633,289 @@ cells added    about 250    400    32 flops, 1 clock gate, about 70 incrementer 
 nets rerouted  about 300    450    the nets on new cells' pins, and the 1.0 nets that
                                    gained or lost a pin
 ============== ============ ====== ========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout for tapeout. It takes the version field of ID from
+tie cells and adds islands of spare cells all over the block, so that a later
+fix or version change needs new masks for the metal layers only. Like release
+1.1 it is an ECO, this time on the routed database of release 1.1.
+
+Version field and read data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID reads 0x54480305, with version 0x03 in bits 15..8. The version comes from a
+small module of its own (``thp_revision``), which holds a pair of tie cells
+for each bit: an ``sg13g2_tiehi`` (``u_high``) and an ``sg13g2_tielo``
+(``u_low``). The net of bit i (``u_reg_file.version[i]``) is driven by the tie
+of the bit's value, and the output of the other tie is left open, so a metal
+change can set the bit either way by moving one short connection. The ties are
+dont_touch in the RTL (an attribute) and in the layout, so that neither
+synthesis nor the layout steps merge or remove them. The eight pairs stand side
+by side next to the read-data register.
+
+In release 1.1 two cells in front of the read-data register made the version:
+a nor2b that cleared bit 8 on a read of ID (``eco_rx_count_80``) and an or2
+that set bit 9 (``eco_rx_count_81``). Both are removed. Bits 9 to 15 each take
+an ``sg13g2_a21o_1`` with the ID decode on A1, the bit's version net on A2 and
+the 1.1 net of the bit on B1. This OR is exact because the 1.1 logic of these
+bits reads 0 during an ID read. Bit 8 takes an ``sg13g2_mux2_1`` instead (S the
+decode, A1 the version net, A0 the 1.1 net). The 1.0 read logic of bit 8
+returns 1 during an ID read, the low bit of version 0x01, and an OR could never
+clear it again in a metal change. The ID decode is the 1.1 net that selects a
+read of 0x00. It drives one ``sg13g2_buf_2``, which drives the eight gates, the
+kit's fanout limit.
+
+These bits carry the worst shift-mode setup path of release 1.1, from
+``held_address[1]`` to ``read_data[8]`` through the version cells (+1.240 ns in
+the sign-off of 1.1). The ECO therefore ends the change with one repair round
+on the D pins of ``read_data[15:8]``, set up as in release 1.1: every 1.1 cell
+and net is held, and sign-off's extraction of the 1.1 layout stands for every
+net that did not change. In run 15 these endpoints had 1.218 ns of setup slack
+and 0.319 ns of hold slack (worst over both modes and both corners) before the
+round and the same after it, and the round added no cell. In the sign-off of
+release 1.2 the worst shift-mode setup slack is +1.215 ns at the slow corner
+(run 15), on the same path, now through the mux of bit 8.
+
+Sources
+~~~~~~~
+
+The change to the RTL and the testbench is a second patch
+(``eco/revision.patch``), which applies on top of that of release 1.1. It adds
+the tie module, takes the version field of ID from it, and sets the version
+that the testbench expects to 0x03. ``eco/sources.py`` applies the two patches
+in order to a copy of the sources in ``build/spares/src``. Sign-off's design
+and bench checks pass on these sources (16 of 16 bench items). The sources of
+1.0 and the patch of 1.1 are unchanged, so ``make`` and ``make eco`` still
+rebuild the two earlier releases.
+
+The ECO
+~~~~~~~
+
+``make spares`` builds release 1.2 in ``build/spares``:
+
+1. Synthesis of the copy with both patches.
+2. ``eco/spares_place.tcl`` works on a copy of the routed 1.1 database
+   (``build/eco/final.odb``). It makes the version change and its repair
+   round, then plans and places the spare islands and starts a global route of
+   the nets it touched. The procedures that it shares with the 1.1 ECO are in
+   ``eco/eco_lib.tcl``.
+3. ``eco/eco_route.tcl`` routes the touched nets in detail, as in release 1.1,
+   followed by the flow's final stage, the GDS, the flow's timing, the
+   floorplan check and the record.
+
+No 1.1 cell moves or changes size. The new cells go into free sites, and fill
+is removed only where a new cell stands. Run 15 gave:
+
+=================================== ==========================================
+figure                              run 15
+=================================== ==========================================
+cells added                         1,767: 1,742 in islands, 16 revision ties,
+                                    8 read-data gates, 1 decode buffer
+cells removed                       2 (the version cells of 1.1)
+cells moved or resized              0
+nets touched                        428 (tie nets and read-data nets)
+global-route overflow               0
+antenna repair cells                0
+router violations                   0
+=================================== ==========================================
+
+The flow's timing of the final database, with the flow's own extraction,
+gave in run 15:
+
+============ ====== ============= ============
+mode         corner setup (ns)    hold (ns)
+============ ====== ============= ============
+func         slow   +0.307        +0.216
+shift        slow   +1.408        +0.216
+func         fast   +2.927        +0.101
+shift        fast   +4.761        +0.104
+============ ====== ============= ============
+
+Spare islands
+~~~~~~~~~~~~~
+
+Each island holds 20 spare cells and the ties that hold their inputs:
+
+=========== ======================== ===== ===============================================
+kind        cell                     count use
+=========== ======================== ===== ===============================================
+inv         ``sg13g2_inv_2``         2     logic
+nand2       ``sg13g2_nand2_2``       2     logic
+nor2        ``sg13g2_nor2_2``        2     logic
+nand3       ``sg13g2_nand3_1``       1     logic
+a21oi       ``sg13g2_a21oi_1``       1     logic
+o21ai       ``sg13g2_o21ai_1``       1     logic
+and2        ``sg13g2_and2_2``        1     logic
+xor2        ``sg13g2_xor2_1``        1     logic
+mux2        ``sg13g2_mux2_2``        1     logic
+buf         ``sg13g2_buf_4``         2     one as a new clock leaf, one as a repeater
+delay       ``sg13g2_dlygate4sd3_1`` 2     hold of a new register
+flop        ``sg13g2_sdfrbpq_1``     2     scan flop with reset, on no chain
+diode       ``sg13g2_antennanp``     2     antenna repair of a new route, pin A open
+tielo       ``sg13g2_tielo``         5     every input but RESET_B, at most 8 loads each
+tiehi       ``sg13g2_tiehi``         1     RESET_B of both flops
+=========== ======================== ===== ===============================================
+
+That makes 26 cells, of which 20 are spares. Every input is tied low, the
+flops' D, SCD, SCE and CLK included, except the flops' RESET_B, which is tied
+high. The outputs are open. Every spare and tie of an island is dont_touch. The
+cells are named ``spare_<region>_<island>_<kind>_<n>`` (for example
+``spare_receive_3_nand2_1``) and their tie nets
+``spare_<region>_<island>_low_<n>`` and ``spare_<region>_<island>_high_<n>``.
+
+The coverage rule is that every standard cell lies within 150 um, Manhattan,
+of the centre of an island of its own coverage region, the centre being that
+of the bounding box of the island's cells. Fill, the SRAMs and the spares
+themselves are not counted. No wire crosses an SRAM on Metal1 to Metal4, so an
+island on the other side of a bank is of no use, however close it looks. The
+coverage regions are therefore the north band, the receive column, the south
+region and the west strip as placed, and the rows in the stack split into
+three:
+
+=========== ================================== ==========================
+region      extent (um)                        rows
+=========== ================================== ==========================
+strip       x 230.4..1014.88, y 264.6..305.46  below bank 0
+channel1    x 230.4..1014.88, y 436.18..511.78 between banks 1 and 2
+channel2    x 230.4..1014.88, y 642.5..718.1   between banks 3 and 4
+=========== ================================== ==========================
+
+A cell's coverage region is the one that contains its centre. The hold rows
+in the stack count with the strip or channel around them.
+
+The island count per region follows from the shape of the reach. An island
+covers a diamond of Manhattan radius r around its centre. We plan with
+r = 132 um, the 150 um of the rule less 18 um for the centre moving when the
+island's cells are slotted into free sites (16.6 um at most in run 15).
+Diamonds of radius r tile the plane in rows r apart, with islands 2r apart in a
+row and every other row offset by r, so each island covers 2r^2 = 34,850 um2.
+Where a region is less high than a diamond, one line of islands along its
+middle does better: a cell at the edge of the region, h/2 from the line, is
+covered within r - h/2 to either side, so the islands may stand 2r - h apart.
+The strip (41 um high) thus takes islands 223 um apart, which is four over its
+784 um, and each channel (76 um) islands 188 um apart, which is five. The west
+strip is 220 um wide, but the lane along the stack's west end takes 80 um of
+it, so its rows are 140 um wide and one line needs islands 124 um apart, five
+over 522 um. For the larger regions we counted the lattice points whose
+diamonds meet the region, at the best offset of the lattice:
+
+=========== ============= ================ ======== ======== ======== ==========
+region      size (um)     estimate from    estimate cells    islands  worst (um)
+=========== ============= ================ ======== ======== ======== ==========
+north       1,476 x 200   lattice          18       13,393   19       140.2
+receive     472 x 775     lattice          17       14,422   19       144.4
+south       1,005 x 253   lattice          13       5,604    10       136.0
+west        220 x 522     one line         5        1,873    5        131.7
+strip       784 x 41      one line         4        686      4        131.5
+channel1    784 x 76      one line         5        1,042    5        130.7
+channel2    784 x 76      one line         5        1,118    5        134.1
+total                                      67       38,138   67
+=========== ============= ================ ======== ======== ======== ==========
+
+The last three columns are the result of run 15: the standard cells of the
+region, its islands, and the greatest distance from a cell to the nearest
+island centre of its region. The planner follows the cells rather than the
+outline of the region. The north band and the receive column take one and two
+islands more than the lattice, because their rows are full and a site with
+room is not always where the lattice wants it. The south region takes three fewer, since
+it has no standard cell west of x = 204 um.
+
+The planner (``eco/spare_plan.py``) reads the cells and the free sites of each
+region from the database. Candidate sites lie on a 6 um grid. A site qualifies
+when the fill in a 40 x 40 um window around it gives at least 1.3 times the
+island's row length (99 um, so 129 um) in free stretches of at least 2.88 um,
+and room for both flops. Where the rows are full the window widens in steps
+up to 100 um, and the placement script widens it further while the cells do
+not fit (to 120 um at most in run 15). The planner then picks sites greedily, each covering the most cells
+that are still open within the 132 um reach, keeping islands at least 60 um
+apart so that their windows share no free site. Finally it drops islands that
+the others make redundant and merges two islands into one where a single site
+covers what only they covered. The placement script slots each island's cells
+straight into the free stretches of its window, the widest cell first and each
+as near the middle of the site as the stretches allow. Only the fill under a
+new cell is removed, and no 1.1 cell moves.
+
+The spare report (``make spare-report``) reads the final database and lists
+every island with its centre, size and cells, the coverage per region, the
+nearest clock leaf with room for each island and the global-route usage round
+it. It fails where a cell lies more than 150 um from every island of its
+region, a spare input is not tied, a spare output is connected, or a spare is
+not dont_touch. ``make spare-report-bad`` removes the islands of the south
+region from a copy and passes only when the report fails on that region's
+coverage.
+
+Estimates
+~~~~~~~~~
+
+The island count and the cells follow from the plan above. Area and leakage
+are the sums over the kit's typical Liberty (1.20 V, 25 C), with the cells'
+mean leakage (``cell_leakage_power``, in pW):
+
+===================== ==================== ====================================
+figure                one island           67 islands
+===================== ==================== ====================================
+cells                 26 (20 spares)       1,742
+area                  373.8 um2            25,042 um2 (1.7% of the core)
+leakage, typical      5.2 nW               349 nW
+===================== ==================== ====================================
+
+The spares themselves take 330.2 um2 and 4.9 nW of each island and the ties
+the rest. With the revision ties, the read-data gates and the decode buffer,
+and less the two removed cells, the cell area grows by 25,257 um2, from
+590,928 to 616,185 um2, and the utilization from 58.6% to 60.3%. The leakage
+is five parts in a million of the 71.9 mW that release 1.1 takes at the
+typical corner.
+
+Sign-off of release 1.2 has its own goals on the cells added and the nets
+rerouted, bounded from these estimates:
+
+============== ============ ====== ========================================================
+goal           estimate     bound  made up of
+============== ============ ====== ========================================================
+cells added    1,767        2,000  26 cells in each of 67 islands, 16 revision ties,
+                                   8 read-data gates and 1 decode buffer (67 x 26 + 25)
+nets rerouted  about 860    1,000  6 tie nets in each island (402) and 26 read-data nets,
+                                   about twice that with the neighbours that the router
+                                   reroutes around them
+============== ============ ====== ========================================================
+
+Sign-off's frozen check counts fewer cells than the ECO adds, because it leaves
+out cells with no connection (the 134 diodes and the 8 idle revision ties). In
+run 15 it counted 1,625 cells added and 791 nets rerouted.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has its own sign-off configuration
+(``signoff/thp_codec_spares.toml``) with the same locked limits as the
+earlier releases. Its frozen table starts from the final DEF of release 1.1 and
+keeps the placement, the pins, the pin order, the outline and the clock tree.
+The exceptions are the two removed version cells and the spare flops, which the
+check counts as new sinks of the clock tree although their clock pins are tied
+low. The new ties and spare gates need no exception, since they are not cells of
+the start and none of them is on a clock net. The table lists no pattern for
+them, because the check fails on a pattern that matches no change.
+``make spares-signoff`` runs the sign-off, then the scan flush, the reset
+check, the clock report, the route headroom report and the spare report on the
+1.2 layout.
+
+The spare flops are on no scan chain. The chain tracer and the floorplan check
+leave out a flop only when it is named ``spare_``, its D, SCD, SCE and CLK are
+on tie-low nets and its Q is open. They print how many they left out (134 on
+release 1.2) and still fail on any other scan flop that is on no chain. The
+chains are those of release 1.1.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change on release 1.2 starts from its routed database and adds, moves,
+removes or resizes no cell, fill and diodes included. It only reconnects pins
+of spares and ties, reroutes the nets it touched on Metal2 to Metal5, and
+meets the antenna rule with a spare diode or a change of layer, never with
+diode insertion. The frozen check then compares the result with release 1.2
+and keeps the base layers. ``make metal-rehearsal`` runs three such edits on a
+scratch copy: a spare flop clocked from a leaf through its island's buffer, a
+long route into a spare gate, and one version bit moved to the other tie of its
+pair. The integration notes give the procedure step by step.
