@@ -8,7 +8,6 @@ set fanout_limit 8
 set hold_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.1
 set setup_margin 0.3
-set window_half_um 15
 set prefix eco_revision
 set report [open $build/reports/eco_place.txt w]
 
@@ -26,6 +25,186 @@ proc expect_master {inst master} {
   if {[[$inst getMaster] getName] ne $master} {
     error "[$inst getName] is a [[$inst getMaster] getName], expected $master"
   }
+}
+
+# Coverage regions and free sites, for the revision cells and the islands
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
+set stack_x1 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+set stack_x2 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+
+# The stack's rows below bank 0 form the strip; those between banks with rows, the channels.
+set stack_gaps {}
+set previous_top ""
+set channel 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {$previous_top eq ""} {
+    lappend stack_gaps [list strip -inf [$box yMin]]
+  } elseif {[$box yMin] - $previous_top > 10 * $dbu} {
+    lappend stack_gaps [list channel[incr channel] $previous_top [$box yMin]]
+  }
+  set previous_top [$box yMax]
+}
+
+proc coverage_region {point} {
+  lassign $point x y
+  set group [region_of $point]
+  set name [expr {$group eq "" ? "" : [$group getName]}]
+  if {$name ne "" && $name ne "stack"} { return $name }
+  if {$x >= $::stack_x1 && $x < $::stack_x2} {
+    foreach gap $::stack_gaps {
+      lassign $gap gap_name low high
+      if {$y >= $low && $y < $high} { return $gap_name }
+    }
+  }
+  error "no coverage region at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+}
+
+# Island cells go straight into the free sites of their window, the widest first, each as near to
+# the site's middle as a free stretch of row allows. The legalizer would push cells that don't fit
+# far away, so a window that is too full grows instead.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_bucket [expr {round(20 * $dbu)}]
+proc index_fill {} {
+  global fill_grid fill_bucket
+  set fill_grid [dict create]
+  foreach inst [$::block getInsts] {
+    if {![is_fill $inst]} continue
+    lassign [center $inst] x y
+    dict lappend fill_grid "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]" $inst
+  }
+}
+index_fill
+
+proc window_fill {point half_x half_y region} {
+  lassign $point x0 y0
+  set x1 [expr {$x0 - $half_x}]
+  set x2 [expr {$x0 + $half_x}]
+  set y1 [expr {$y0 - $half_y}]
+  set y2 [expr {$y0 + $half_y}]
+  set found {}
+  for {set bx [expr {$x1 / $::fill_bucket}]} {$bx <= $x2 / $::fill_bucket} {incr bx} {
+    for {set by [expr {$y1 / $::fill_bucket}]} {$by <= $y2 / $::fill_bucket} {incr by} {
+      if {![dict exists $::fill_grid "$bx,$by"]} continue
+      foreach inst [dict get $::fill_grid "$bx,$by"] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} continue
+        set middle [center $inst]
+        set group [region_of $middle]
+        if {$group eq "" || [coverage_region $middle] ne $region} continue
+        if {[region_of [list [$box xMin] [lindex $middle 1]]] ne $group || [region_of [list [expr {[$box xMax] - 1}] [lindex $middle 1]]] ne $group} continue
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# free stretches of row: {y x1 x2 orient}, touching fill cells joined
+proc free_stretches {fills} {
+  set sorted [lsort -command {apply {{a b} {
+    set ay [[$a getBBox] yMin]
+    set by [[$b getBBox] yMin]
+    expr {$ay != $by ? $ay - $by : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $fills]
+  set stretches {}
+  foreach inst $sorted {
+    set box [$inst getBBox]
+    set last [lindex $stretches end]
+    if {[llength $last] && [lindex $last 0] == [$box yMin] && [lindex $last 2] == [$box xMin]} {
+      lset stretches end 2 [$box xMax]
+    } else {
+      lappend stretches [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+    }
+  }
+  return $stretches
+}
+
+# Each unit is a list of cells placed side by side in one row.
+proc slot_units {units point stretches} {
+  lassign $point x0 y0
+  set by_width [lsort -decreasing -command {apply {{a b} {
+    expr {[unit_width $a] - [unit_width $b]}
+  }}} $units]
+  set places {}
+  foreach unit $by_width {
+    set width [unit_width $unit]
+    set height [[[lindex $unit 0] getMaster] getHeight]
+    set best ""
+    set least inf
+    foreach stretch $stretches index [lsearch -all $stretches *] {
+      lassign $stretch y a b orient
+      if {$b - $a < $width} continue
+      set x [expr {min(max($x0 - $width / 2, $a), $b - $width)}]
+      set x [expr {$a + (($x - $a) / $::site_width) * $::site_width}]
+      set gap [expr {abs($x + $width / 2 - $x0) + abs($y + $height / 2 - $y0)}]
+      if {$gap < $least} {
+        set least $gap
+        set best [list $index $x]
+      }
+    }
+    if {$best eq ""} { return "" }
+    lassign $best index x
+    lassign [lindex $stretches $index] y a b orient
+    set stretches [lreplace $stretches $index $index [list $y $a $x $orient] [list $y [expr {$x + $width}] $b $orient]]
+    foreach inst $unit {
+      lappend places [list $inst $x $y $orient]
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  return $places
+}
+
+proc unit_width {unit} {
+  ::tcl::mathop::+ {*}[lmap inst $unit {[$inst getMaster] getWidth}]
+}
+
+# Places the units in the free sites round POINT, in a window that grows until they fit, and
+# takes out the fill under them. Returns the window's half sizes in um.
+proc slot_cells {units point half_x half_y name} {
+  global dbu fill_grid fill_bucket removed_fill
+  set region [coverage_region $point]
+  while {1} {
+    set fills [window_fill $point [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}] $region]
+    set places [slot_units $units $point [free_stretches $fills]]
+    if {[llength $places]} break
+    if {$half_x < 100} {
+      set half_x [expr {$half_x + 10}]
+    } elseif {$half_y < 40} {
+      set half_y [expr {$half_y + 5}]
+    } else {
+      error "$name does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
+    }
+  }
+  foreach fill $fills {
+    set box [$fill getBBox]
+    set covered 0
+    foreach place $places {
+      lassign $place inst x y
+      if {$y == [$box yMin] && $x < [$box xMax] && $x + [[$inst getMaster] getWidth] > [$box xMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} continue
+    lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$box xMin] [$box yMin] [$fill getOrient]]
+    lassign [center $fill] x y
+    set key "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]"
+    dict set fill_grid $key [lsearch -all -inline -not -exact [dict get $fill_grid $key] $fill]
+    odb::dbInst_destroy $fill
+  }
+  foreach place $places {
+    lassign $place inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    [region_of [center $inst]] addInst $inst
+  }
+  list $half_x $half_y
 }
 
 # 1. Version bits. In 1.1 a nor2b in front of read_data[8] clears the 1.0 version bit on an ID
@@ -73,6 +252,7 @@ set created {}
 
 # revision pairs, side by side next to the read-data register
 set version_nets [dict create]
+set pairs {}
 for {set index 0} {$index < 8} {incr index} {
   set high [new_inst sg13g2_tiehi [escaped "u_reg_file.u_revision.g_bit\[$index\].u_high"] $read_point]
   set low [new_inst sg13g2_tielo [escaped "u_reg_file.u_revision.g_bit\[$index\].u_low"] $read_point]
@@ -84,6 +264,7 @@ for {set index 0} {$index < 8} {incr index} {
   }
   dict set version_nets $index $net
   lappend created $high $low
+  lappend pairs [list $high $low]
 }
 set revision_cells $created
 
@@ -93,6 +274,7 @@ set decode [new_net "[$decode_buffer getName]_net"]
 [$decode_buffer getFirstOutput] connect $decode
 lappend created $decode_buffer
 
+set gates {}
 for {set bit 8} {$bit < 16} {incr bit} {
   set flop [dict get $read_flops $bit]
   set merged [new_net "${prefix}_net_b$bit"]
@@ -106,12 +288,16 @@ for {set bit 8} {$bit < 16} {incr bit} {
   }
   [$flop findITerm D] connect $merged
   lappend created $gate
+  lappend gates $flop $gate
 }
 if {[load_count $decode] > $fanout_limit} { error "the ID decode drives [load_count $decode] loads" }
 note "eco: version $version from [llength $revision_cells] revision ties, 8 read-data gates behind one decode buffer"
 
-note "eco: [clear_window $created] fill cells cleared round the version cells"
-legalize $created
+slot_cells $pairs $read_point 10 10 "the revision pairs"
+slot_cells [list [list $decode_buffer]] $read_point 10 10 "the decode buffer"
+foreach {flop gate} $gates {
+  slot_cells [list [list $gate]] [center $flop] 10 10 [$gate getName]
+}
 
 # 2. Repair of the read-data paths, which carry 1.1's worst shift-mode setup path
 proc endpoint_pins {} {
@@ -120,6 +306,7 @@ proc endpoint_pins {} {
 set repair_cells [repair_round $created endpoint_pins]
 set revision_all [concat $created $repair_cells]
 foreach inst $revision_cells { $inst setDoNotTouch 1 }
+index_fill
 
 # 3. Spare islands. Each standard cell must lie within 150 um of an island of its own region,
 # where the stack's channels count as regions of their own, since no wire crosses an SRAM below
@@ -132,42 +319,6 @@ set island_kinds {
 }
 set tie_loads 8
 set reach_um 150
-
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
-set stack_x1 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
-set stack_x2 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
-
-# The stack's rows below bank 0 form the strip; those between banks with rows, the channels.
-set stack_gaps {}
-set previous_top ""
-set channel 0
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {$previous_top eq ""} {
-    lappend stack_gaps [list strip -inf [$box yMin]]
-  } elseif {[$box yMin] - $previous_top > 10 * $dbu} {
-    lappend stack_gaps [list channel[incr channel] $previous_top [$box yMin]]
-  }
-  set previous_top [$box yMax]
-}
-
-proc coverage_region {point} {
-  lassign $point x y
-  set group [region_of $point]
-  set name [expr {$group eq "" ? "" : [$group getName]}]
-  if {$name ne "" && $name ne "stack"} { return $name }
-  if {$x >= $::stack_x1 && $x < $::stack_x2} {
-    foreach gap $::stack_gaps {
-      lassign $gap gap_name low high
-      if {$y >= $low && $y < $high} { return $gap_name }
-    }
-  }
-  error "no coverage region at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
-}
 
 # island size for the plan: the cells in row length, with 30% more for the gaps between them
 set island_length 0
@@ -198,93 +349,6 @@ puts $listing "need flops 2"
 close $listing
 set plan_log [exec python3 $eco_dir/spare_plan.py $layout_dump $build/spare_islands.txt]
 note $plan_log
-
-# Island cells go straight into the free sites of their window, the widest first, each as near to
-# the site's middle as a free stretch of row allows. The legalizer would push cells that don't fit
-# far away, so a window that is too full grows instead.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_bucket [expr {round(20 * $dbu)}]
-set fill_grid [dict create]
-foreach inst [$block getInsts] {
-  if {![is_fill $inst]} continue
-  lassign [center $inst] x y
-  dict lappend fill_grid "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]" $inst
-}
-
-proc window_fill {point half_x half_y region} {
-  lassign $point x0 y0
-  set x1 [expr {$x0 - $half_x}]
-  set x2 [expr {$x0 + $half_x}]
-  set y1 [expr {$y0 - $half_y}]
-  set y2 [expr {$y0 + $half_y}]
-  set found {}
-  for {set bx [expr {$x1 / $::fill_bucket}]} {$bx <= $x2 / $::fill_bucket} {incr bx} {
-    for {set by [expr {$y1 / $::fill_bucket}]} {$by <= $y2 / $::fill_bucket} {incr by} {
-      if {![dict exists $::fill_grid "$bx,$by"]} continue
-      foreach inst [dict get $::fill_grid "$bx,$by"] {
-        set box [$inst getBBox]
-        if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} continue
-        set middle [center $inst]
-        set group [region_of $middle]
-        if {$group eq "" || [coverage_region $middle] ne $region} continue
-        if {[region_of [list [$box xMin] [lindex $middle 1]]] ne $group || [region_of [list [expr {[$box xMax] - 1}] [lindex $middle 1]]] ne $group} continue
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-# free stretches of row: {y x1 x2 orient}, touching fill cells joined
-proc free_stretches {fills} {
-  set sorted [lsort -command {apply {{a b} {
-    set ay [[$a getBBox] yMin]
-    set by [[$b getBBox] yMin]
-    expr {$ay != $by ? $ay - $by : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} $fills]
-  set stretches {}
-  foreach inst $sorted {
-    set box [$inst getBBox]
-    set last [lindex $stretches end]
-    if {[llength $last] && [lindex $last 0] == [$box yMin] && [lindex $last 2] == [$box xMin]} {
-      lset stretches end 2 [$box xMax]
-    } else {
-      lappend stretches [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
-    }
-  }
-  return $stretches
-}
-
-proc slot_island {members point stretches} {
-  lassign $point x0 y0
-  set by_width [lsort -decreasing -command {apply {{a b} {
-    expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
-  }}} $members]
-  set places {}
-  foreach inst $by_width {
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set best ""
-    set least inf
-    foreach stretch $stretches index [lsearch -all $stretches *] {
-      lassign $stretch y a b orient
-      if {$b - $a < $width} continue
-      set x [expr {min(max($x0 - $width / 2, $a), $b - $width)}]
-      set x [expr {$a + (($x - $a) / $::site_width) * $::site_width}]
-      set gap [expr {abs($x + $width / 2 - $x0) + abs($y + $height / 2 - $y0)}]
-      if {$gap < $least} {
-        set least $gap
-        set best [list $index $x]
-      }
-    }
-    if {$best eq ""} { return "" }
-    lassign $best index x
-    lassign [lindex $stretches $index] y a b orient
-    set stretches [lreplace $stretches $index $index [list $y $a $x $orient] [list $y [expr {$x + $width}] $b $orient]]
-    lappend places [list $inst $x $y $orient]
-  }
-  return $places
-}
 
 set spare_cells {}
 set islands {}
@@ -318,42 +382,7 @@ foreach line [split [string trim [read $listing]] \n] {
       lappend members $tie
     }
   }
-  while {1} {
-    set fills [window_fill $point [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}] $region]
-    set places [slot_island $members $point [free_stretches $fills]]
-    if {[llength $places]} break
-    if {$half_x < 100} {
-      set half_x [expr {$half_x + 10}]
-    } elseif {$half_y < 40} {
-      set half_y [expr {$half_y + 5}]
-    } else {
-      error "island $stem does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
-    }
-  }
-  foreach fill $fills {
-    set box [$fill getBBox]
-    set covered 0
-    foreach place $places {
-      lassign $place inst x y
-      if {$y == [$box yMin] && $x < [$box xMax] && $x + [[$inst getMaster] getWidth] > [$box xMin]} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} continue
-    lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$box xMin] [$box yMin] [$fill getOrient]]
-    lassign [center $fill] x y
-    set key "[expr {$x / $fill_bucket}],[expr {$y / $fill_bucket}]"
-    dict set fill_grid $key [lsearch -all -inline -not -exact [dict get $fill_grid $key] $fill]
-    odb::dbInst_destroy $fill
-  }
-  foreach place $places {
-    lassign $place inst x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    [region_of [center $inst]] addInst $inst
-  }
+  lassign [slot_cells [lmap inst $members {list $inst}] $point $half_x $half_y "island $stem"] half_x half_y
   note "eco: island $stem, [llength $members] cells in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
   lappend islands [list $region $stem $point $members]
   lappend spare_cells {*}$members
