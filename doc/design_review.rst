@@ -336,7 +336,7 @@ after flops in the receive column, so those links detour 1,052 to 1,895 um to
 the south region (1,895 um for chain 6, after
 ``u_rx_front.class_error_q[25]``). The worst hold path of 1.1 and of 1.2 is
 the link of chain 4, from ``u_branch_metric.tent_decision_q[7]`` to
-``u_reg_file.rx_count[16]`` (+0.099 ns and +0.095 ns at the fast corner).
+``u_reg_file.rx_count[16]`` (+0.099 ns and +0.090 ns at the fast corner).
 Release 1.2 leaves the chains as they are, because stitching them again would
 reroute scan nets across the block.
 

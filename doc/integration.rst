@@ -131,7 +131,7 @@ room and feeds it through the island's delay cell, routes a net about 300 um
 into a spare gate, and moves one version bit to the other tie of its pair
 (``METAL_VERSION_BIT``, 0 by default). Its configuration
 (``signoff/thp_codec_metal_rehearsal.toml``) is the model for a real change.
-In run 15 it changed no cell, closed hold at the spare flop with the island's
+In run 17 it changed no cell, closed hold at the spare flop with the island's
 delay cell, left no antenna violation on the long route, and passed the frozen
 check with the base layers kept.
 
@@ -246,8 +246,8 @@ sym_clk   1.0      slow   3,922      1.514          1.879          0.365
 sym_clk   1.0      fast   3,922      0.634          0.800          0.165
 sym_clk   1.1      slow   3,954      1.514          2.530          1.016
 sym_clk   1.1      fast   3,954      0.634          1.022          0.387
-sym_clk   1.2      slow   3,954      1.515          2.544          1.030
-sym_clk   1.2      fast   3,954      0.634          1.026          0.392
+sym_clk   1.2      slow   3,954      1.515          2.560          1.045
+sym_clk   1.2      fast   3,954      0.634          1.031          0.397
 ctl_clk   1.0, 1.1 slow   104        0.398          0.408          0.010
 ctl_clk   1.0, 1.1 fast   104        0.177          0.184          0.006
 ========= ======== ====== ========== ============== ============== ==============
@@ -262,9 +262,9 @@ which gives the carry through the incrementer, about 30 gates long, more time.
 The rest of the tree and its figures are those of 1.0. Release 1.2 adds no
 register to either tree, since the spare flops' clock pins are tied low. The
 router of the 1.2 ECO moved part of the wire of the branch net
-``clkbuf_5_7__f_sym_clk`` next to the read-data register (2.6 fF more), so the
-counter's branch arrives 14 ps later than in 1.1, at 2.258 to 2.544 ns (slow)
-and 0.906 to 1.026 ns (fast) in run 15. The ``ctl_clk`` figures of 1.2 are
+``clkbuf_5_7__f_sym_clk`` next to the read-data register (37.4 fF against
+32.6 fF), so the counter's branch arrives up to 30 ps later than in 1.1, at
+2.269 to 2.560 ns (slow) and 0.910 to 1.031 ns (fast) in run 16. The ``ctl_clk`` figures of 1.2 are
 within 1 ps of those above.
 
 Each clock pin drives one ``sg13g2_buf_16`` next to the pin, which starts the
@@ -288,7 +288,7 @@ words of 256-QAM at one word per cycle, with the transmit output looped back
 into the receive input and the LMS updater running (35.7 us). The SRAMs take
 25.5 mW of it and the clock trees 8.3 mW. Release 1.1 reads 71.9 mW on the
 same workload, and its static drop is the same 0.33%. Release 1.2 reads
-71.9 mW (run 15), of which its spare cells' leakage is 349 nW.
+71.9 mW (run 16), of which its spare cells' leakage is 349 nW.
 
 The static drop of 0.33% (3.93 mV) rests on horizontal TopMetal2 straps at a
 pitch of 200 um per net, ``VDD`` at y = 100, 300, 500, 700 and 900 um and

@@ -672,11 +672,11 @@ These bits carry the worst shift-mode setup path of release 1.1, from
 the sign-off of 1.1). The ECO therefore ends the change with one repair round
 on the D pins of ``read_data[15:8]``, set up as in release 1.1: every 1.1 cell
 and net is held, and sign-off's extraction of the 1.1 layout stands for every
-net that did not change. In run 15 these endpoints had 1.218 ns of setup slack
-and 0.319 ns of hold slack (worst over both modes and both corners) before the
+net that did not change. In run 16 these endpoints had 1.208 ns of setup slack
+and 0.326 ns of hold slack (worst over both modes and both corners) before the
 round and the same after it, and the round added no cell. In the sign-off of
-release 1.2 the worst shift-mode setup slack is +1.215 ns at the slow corner
-(run 15), on the same path, now through the mux of bit 8.
+release 1.2 the worst shift-mode setup slack is +1.209 ns at the slow corner
+(run 16), on the same path, now through the mux of bit 8.
 
 Sources
 ~~~~~~~
@@ -709,7 +709,7 @@ No 1.1 cell moves or changes size. The new cells go into free sites, and fill
 is removed only where a new cell stands. Run 15 gave:
 
 =================================== ==========================================
-figure                              run 15
+figure                              run 16
 =================================== ==========================================
 cells added                         1,767: 1,742 in islands, 16 revision ties,
                                     8 read-data gates, 1 decode buffer
@@ -722,15 +722,15 @@ router violations                   0
 =================================== ==========================================
 
 The flow's timing of the final database, with the flow's own extraction,
-gave in run 15:
+gave in run 16:
 
 ============ ====== ============= ============
 mode         corner setup (ns)    hold (ns)
 ============ ====== ============= ============
-func         slow   +0.307        +0.216
-shift        slow   +1.408        +0.216
-func         fast   +2.927        +0.101
-shift        fast   +4.761        +0.104
+func         slow   +0.307        +0.203
+shift        slow   +1.408        +0.203
+func         fast   +2.927        +0.100
+shift        fast   +4.761        +0.100
 ============ ====== ============= ============
 
 Spare islands
@@ -788,7 +788,7 @@ in the stack count with the strip or channel around them.
 The island count per region follows from the shape of the reach. An island
 covers a diamond of Manhattan radius r around its centre. We plan with
 r = 132 um, the 150 um of the rule less 18 um for the centre moving when the
-island's cells are slotted into free sites (16.6 um at most in run 15).
+island's cells are slotted into free sites (16.6 um at most in run 16).
 Diamonds of radius r tile the plane in rows r apart, with islands 2r apart in a
 row and every other row offset by r, so each island covers 2r^2 = 34,850 um2.
 Where a region is less high than a diamond, one line of islands along its
@@ -814,7 +814,7 @@ channel2    784 x 76      one line         5        1,118    5        134.1
 total                                      67       38,138   67
 =========== ============= ================ ======== ======== ======== ==========
 
-The last three columns are the result of run 15: the standard cells of the
+The last three columns are the result of run 16: the standard cells of the
 region, its islands, and the greatest distance from a cell to the nearest
 island centre of its region. The planner follows the cells rather than the
 outline of the region. The north band and the receive column take one and two
@@ -828,7 +828,7 @@ when the fill in a 40 x 40 um window around it gives at least 1.3 times the
 island's row length (99 um, so 129 um) in free stretches of at least 2.88 um,
 and room for both flops. Where the rows are full the window widens in steps
 up to 100 um, and the placement script widens it further while the cells do
-not fit (to 120 um at most in run 15). The planner then picks sites greedily, each covering the most cells
+not fit (to 120 um at most in run 16). The planner then picks sites greedily, each covering the most cells
 that are still open within the 132 um reach, keeping islands at least 60 um
 apart so that their windows share no free site. Finally it drops islands that
 the others make redundant and merges two islands into one where a single site
@@ -883,7 +883,7 @@ nets rerouted  about 860    1,000  6 tie nets in each island (402) and 26 read-d
 
 Sign-off's frozen check counts fewer cells than the ECO adds, because it leaves
 out cells with no connection (the 134 diodes and the 8 idle revision ties). In
-run 15 it counted 1,625 cells added and 791 nets rerouted.
+run 16 it counted 1,625 cells added and 794 nets rerouted.
 
 Sign-off of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,6 +30,16 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
                   1.0 and 1.1,
                   clean checkout
 14   cd6fee2      release 1.1      +0.251     0        +0.240 / +0.099  0          0 / 0 markers 590,928     `08_eco_rx_count.rst`
+15   8d98f14 to   1.2 ECO trials   +0.253     0        +0.227 / +0.095  0          0 / 0 markers 616,180     `09_spares.rst`
+     2676f66      and checks,
+                  sign-off of 1.2
+16   ee6a0be,     sign-off PASS    +0.253     0        +0.212 / +0.090  0          0 / 0 markers 616,185     `09_spares.rst`
+     2676f66      1.0, 1.1 and
+     for 1.2      1.2, clean
+                  checkout
+17   2676f66      release 1.2,     +0.253     0        +0.212 / +0.090  0          0 / 0 markers 616,185     `09_spares.rst`
+                  views,
+                  rehearsal
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -41,3 +51,7 @@ signed off the 1.0 layout rebuilt from the tree as the base of the 1.1 ECO.
 Runs 12 are the ECO's trials, judged by sign-off's timing checks alone (the
 worst path is the counter's carry up to the last trial). Rows 13 and 14 give
 the figures of release 1.1; run 13 also signed off 1.0 again on its base.
+Run 15 covers the 1.2 ECO's trials and its checks on the working build,
+including a sign-off run of 1.2 that passed every check but ``record``, which
+needs a ``--record`` run first. Rows 16 and 17 give the figures of release
+1.2; run 16 also signed off 1.0 and 1.1 again on their rebuilt layouts.

@@ -33,3 +33,20 @@ thp_codec-rx_count,setup_slack_ns,0.251307
 thp_codec-rx_count,synth_cells,32392
 thp_codec-rx_count,timed_endpoints,25092
 thp_codec-rx_count,wire_length_um,2.14472e+06
+thp_codec-spares,bench_rx_latency_cycles,265
+thp_codec-spares,bench_rx_payload_mbps,931.1
+thp_codec-spares,bench_tx_latency_cycles,3
+thp_codec-spares,bench_tx_payload_mbps,931.1
+thp_codec-spares,cell_area_um2,616185
+thp_codec-spares,core_area_um2,1.43992e+06
+thp_codec-spares,die_area_um2,1.49353e+06
+thp_codec-spares,excepted_endpoints,9286
+thp_codec-spares,exceptions,16
+thp_codec-spares,hold_slack_ns,0.090289
+thp_codec-spares,max_delays_ns,7.5
+thp_codec-spares,period_ns,7.518
+thp_codec-spares,power_mw,71.9356
+thp_codec-spares,setup_slack_ns,0.252841
+thp_codec-spares,synth_cells,32363
+thp_codec-spares,timed_endpoints,25092
+thp_codec-spares,wire_length_um,2.16721e+06
