@@ -5,8 +5,13 @@ set first_tap_loop_registers {*u_precoder*x_loop*}
 set r2_update_registers {*u_precoder*sum_r2*}
 set acs_registers {*u_acs*metric*}
 
+# The symbol period and the bound on the crossings are settings, so that a speed grade is timed
+# by the same constraints. The defaults are those of release 1.0.
+set sym_clk_period [expr {[info exists ::env(SYM_CLK_PERIOD)] ? $::env(SYM_CLK_PERIOD) : 7.518}]
+set crossing_bound [expr {[info exists ::env(CROSSING_BOUND)] ? $::env(CROSSING_BOUND) : 7.5}]
+
 # clocks
-create_clock -name sym_clk -period 7.518 [get_ports sym_clk]
+create_clock -name sym_clk -period $sym_clk_period [get_ports sym_clk]
 create_clock -name ctl_clk -period 20.0 [get_ports ctl_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks sym_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ctl_clk]
@@ -80,8 +85,8 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # The clocks are asynchronous. Every crossing is a synchronized level or data held stable while it is sampled,
 # so its delay is bounded to one symbol period and its hold check is dropped.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 set_false_path -hold -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 
@@ -90,7 +95,7 @@ set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 set reset_inputs [get_ports {sym_rst_n ctl_rst_n}]
 set_input_delay {*}$sym_outside 0.0 [get_ports sym_rst_n]
 set_input_delay {*}$ctl_outside 0.0 [get_ports ctl_rst_n]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # path groups for the loops

@@ -1,5 +1,8 @@
 # thp_codec scan shift mode
 
+# The bound on the crossings is a setting of the speed grade, 7.5 ns by default as in release 1.0.
+set crossing_bound [expr {[info exists ::env(CROSSING_BOUND)] ? $::env(CROSSING_BOUND) : 7.5}]
+
 # clocks
 create_clock -name sym_clk -period 40.0 [get_ports sym_clk]
 create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
@@ -50,8 +53,8 @@ set_output_delay {*}$ctl_outside -min 0.0 $ctl_outputs
 
 # The clocks are asynchronous. Every crossing is a synchronized level or data held stable while it is sampled,
 # so its delay is bounded to one symbol period and its hold check is dropped.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 set_false_path -hold -from [get_clocks sym_clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 
@@ -60,5 +63,5 @@ set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks sym_clk]
 set reset_inputs [get_ports {sym_rst_n ctl_rst_n}]
 set_input_delay {*}$sym_outside 0.0 [get_ports sym_rst_n]
 set_input_delay {*}$ctl_outside 0.0 [get_ports ctl_rst_n]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

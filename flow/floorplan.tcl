@@ -112,14 +112,27 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3 4}} {
 
 # Die 1.5 times as wide as tall, and a core of the chosen utilization inside the margins.
 # The margins are whole sites and rows, so the rows and tracks start on the die's grid.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
-set constant [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [snap [expr {$aspect * $die_height}] $site_width]
-set core_width [expr {$die_width - 2 * $margin_x}]
+# FLOORPLAN_OUTLINE names a file that gives the die, the core and every pin instead, as a later
+# netlist of the same slot must keep them. Only the regions and the stack are then sized here.
+set outline_file [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : ""}]
+if {$outline_file eq ""} {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set linear [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
+  set constant [expr {4 * $margin_x * $margin_y - $core_target}]
+  set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+  set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set die_width [snap [expr {$aspect * $die_height}] $site_width]
+  set core_width [expr {$die_width - 2 * $margin_x}]
+} else {
+  source $outline_file
+  lassign $outline_die die_lx die_ly die_width die_height
+  lassign $outline_core margin_x margin_y core_ux core_uy
+  if {$die_lx != 0 || $die_ly != 0} { error "$outline_file: the die must start at the origin" }
+  set core_width [expr {$core_ux - $margin_x}]
+  set core_height [expr {$core_uy - $margin_y}]
+  puts [format "floorplan: outline from %s, %d pins" $outline_file [llength $outline_pins]]
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -155,6 +168,18 @@ set receive_area [dict get $unit_area receive]
 set north_height [expr {$north_area * $column_width * $core_height / ($receive_area * $core_width + $north_area * $column_width)}]
 set north_height [snap $north_height $row_height]
 set north_ly [expr {$core_uy - $north_height}]
+
+# Given pins stay where they are, so the band reaches down past the lowest payload-in or
+# symbol-out pin, which must lie beside it.
+if {$outline_file ne ""} {
+  foreach pin $outline_pins {
+    lassign $pin name layer x y
+    if {[string match tx_* $name] && $y < $north_ly} {
+      set north_ly [snap_down $y $row_height]
+    }
+  }
+  set north_height [expr {$core_uy - $north_ly}]
+}
 
 # SRAM stack, from the bottom: bank 0 R0, bank 1 MX, channel, bank 2 R0, bank 3 MX, channel, bank 4 R0.
 set stack_top [snap_down [expr {$north_ly - $north_keepout}] 0.005]
@@ -358,13 +383,28 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names {tx_pld_*}] -region left:$north_ly-$core_uy
-set_io_pin_constraint -pin_names [port_names {rx_pld_*}] -region left:$stack_bottom-$stack_top
-set_io_pin_constraint -pin_names [port_names {tx_sym_*}] -region right:$north_ly-$core_uy
-set_io_pin_constraint -pin_names [port_names {rx_sym_*}] -region right:$core_ly-$north_ly
-set_io_pin_constraint -pin_names [port_names {reg_* scan_* sym_clk ctl_clk sym_rst_n ctl_rst_n}] \
-  -region bottom:$core_lx-$column_lx
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# A given outline places each pin where it gives, and every port must have one.
+if {$outline_file eq ""} {
+  set_io_pin_constraint -pin_names [port_names {tx_pld_*}] -region left:$north_ly-$core_uy
+  set_io_pin_constraint -pin_names [port_names {rx_pld_*}] -region left:$stack_bottom-$stack_top
+  set_io_pin_constraint -pin_names [port_names {tx_sym_*}] -region right:$north_ly-$core_uy
+  set_io_pin_constraint -pin_names [port_names {rx_sym_*}] -region right:$core_ly-$north_ly
+  set_io_pin_constraint -pin_names [port_names {reg_* scan_* sym_clk ctl_clk sym_rst_n ctl_rst_n}] \
+    -region bottom:$core_lx-$column_lx
+  place_pins -hor_layers Metal3 -ver_layers Metal2
+} else {
+  set given {}
+  foreach pin $outline_pins {
+    lassign $pin name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { error "$outline_file: no port $name in the netlist" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend given $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $given} { error "$outline_file: no position for port [$bterm getName]" }
+  }
+}
 
 set_routing_layers -signal $signal_layers
 

@@ -18,12 +18,18 @@ FINAL_DEF := $(FLOW_BUILD)/results/final.def
 FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FLOOR_CHECK := scripts/check_floorplan.tcl
 
+# Settings of a speed grade (SYM_CLK_PERIOD and CROSSING_BOUND, read by the constraints) and a given
+# outline (FLOORPLAN_OUTLINE, read by the floorplan). Release 1.0 sets none of them.
+FLOW_SETTINGS = $(strip $(if $(SYM_CLK_PERIOD),period $(SYM_CLK_PERIOD)) $(if $(CROSSING_BOUND),crossing $(CROSSING_BOUND)) \
+  $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)))
+
 # $(call run_stage,NAME,INPUTS,OUTPUT,COMMAND). A stage runs again only when the hash of its input
-# files and the tool versions differs from the one stored by its last good run, or OUTPUT is gone.
+# files, the tool versions and the settings differs from the one stored by its last good run, or
+# OUTPUT is gone.
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@for input in $(2); do [ -f $$input ] || { echo "$(1): input $$input is missing"; exit 1; }; done; \
-	sum=$$( { sha256sum $(2); echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1 ); \
+	sum=$$( { sha256sum $(2); echo '$(TOOL_VERSIONS)$(FLOW_SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(3) ] && [ -f $(FLOW_BUILD)/$(1).sha256 ] && [ "$$(cat $(FLOW_BUILD)/$(1).sha256)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -47,7 +53,7 @@ synth:
 	$(call run_stage,synth,$(RTL_FILES) $(FLOW_BUILD)/files.f $(FUNC_SDC) tools/synth.tcl,$(SYNTH_NETLIST),$(call synthesize,$(FLOW_BUILD)/files.f,$(FUNC_SDC),$(FLOW_BUILD),$(FLOW_LOGS)/synth.log))
 
 floorplan: synth
-	$(call run_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON),$(FLOW_BUILD)/floorplan.odb,$(call layout,flow/floorplan.tcl,$(FLOW_LOGS)/floorplan.log))
+	$(call run_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_OUTLINE),$(FLOW_BUILD)/floorplan.odb,$(call layout,flow/floorplan.tcl,$(FLOW_LOGS)/floorplan.log))
 
 scan_swap: floorplan
 	$(call run_stage,scan_swap,$(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(FLOW_BUILD)/scan_swap.odb,$(call layout,flow/scan_swap.tcl,$(FLOW_LOGS)/scan_swap.log))
