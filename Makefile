@@ -18,6 +18,7 @@ include eco/spares.mk
 include eco/metal.mk
 include eco/rx_lost.mk
 include eco/masks.mk
+include flow/g150_trial.mk
 
 .PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 handoff
 

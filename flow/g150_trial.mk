@@ -1,0 +1,66 @@
+# Timing trial of release 1.3's sources at the period of the 150 MHz grade, with the outline and
+# pins of 1.0 given, through the clock tree and global route. A measurement: no release is built.
+
+ifndef RX_LOST_DESIGN
+$(error flow/g150_trial.mk must be included after eco/rx_lost.mk)
+endif
+
+G150_TRIAL_BUILD := build/g150_trial
+G150_TRIAL_PERIOD ?= 6.666
+G150_TRIAL_SOURCES := $(G150_TRIAL_BUILD)/src
+G150_TRIAL_DESIGN := $(G150_TRIAL_SOURCES)/design.json
+G150_OUTLINE := flow/outline_1.0.tcl
+G150_TRIAL_SETTINGS = FLOW_BUILD=$(G150_TRIAL_BUILD) SYM_CLK_PERIOD=$(G150_TRIAL_PERIOD) CROSSING_BOUND=$(G150_TRIAL_PERIOD) \
+  FLOORPLAN_OUTLINE=$(G150_OUTLINE)
+
+.PHONY: g150-trial g150-trial-stages g150-trial-groups g150-trial-frozen g150-trial-free g150-outline
+
+g150-trial: $(G150_TRIAL_DESIGN)
+	$(MAKE) --no-print-directory g150-trial-stages $(G150_TRIAL_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(G150_TRIAL_DESIGN))"
+
+# the 1.3 sources: all three release patches and no other change
+$(G150_TRIAL_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(G150_TRIAL_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH)
+
+# The floorplan check of the placement is reported and does not stop the trial, which goes on to
+# the tree (the place target's picture is left out).
+g150-trial-stages: detail_place
+	-$(MAKE) --no-print-directory flow-check CHECKPOINT=place
+	$(MAKE) --no-print-directory flow-timing flow-record CHECKPOINT=place
+	$(MAKE) --no-print-directory cts -o place
+	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
+	$(MAKE) --no-print-directory g150-trial-groups GROUP_STAGE=cts GROUP_PARASITICS=placement
+	$(MAKE) --no-print-directory g150-trial-groups GROUP_STAGE=cts GROUP_PARASITICS=global_route
+	$(MAKE) --no-print-directory g150-trial-groups GROUP_STAGE=cts GROUP_PARASITICS=placement GROUP_MODE=shift
+	$(MAKE) --no-print-directory g150-trial-frozen
+
+# Setup by path group at the slow corner, with the worst path of each group and cells by unit
+GROUP_STAGE ?= cts
+GROUP_PARASITICS ?= placement
+GROUP_MODE ?= func
+GROUP_NAME = $(GROUP_STAGE)_$(GROUP_PARASITICS)_$(GROUP_MODE)
+g150-trial-groups:
+	$(call run_stage,groups_$(GROUP_NAME),$(FLOW_BUILD)/$(GROUP_STAGE).odb $(FUNC_SDC) $(SHIFT_SDC) scripts/group_report.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt,GROUP_STAGE=$(GROUP_STAGE) GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_MODE=$(GROUP_MODE) $(call layout,scripts/group_report.tcl,$(FLOW_LOGS)/groups_$(GROUP_NAME).log))
+	@cat $(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt
+
+# The die, the core, the pins and their order of the placed trial against the 1.3 final DEF
+g150-trial-frozen:
+	signoff run signoff/thp_codec_g150_trial.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --only frozen \
+	  --out $(SIGNOFF_OUT)/$(notdir $(FLOW_BUILD))_frozen
+
+# The same trial placed without the given outline, as the 1.0 floorplan would size it: its frozen
+# check must fail.
+G150_FREE_BUILD := build/g150_free
+g150-trial-free: $(G150_TRIAL_DESIGN)
+	$(MAKE) --no-print-directory detail_place FLOW_BUILD=$(G150_FREE_BUILD) SYM_CLK_PERIOD=$(G150_TRIAL_PERIOD) \
+	  CROSSING_BOUND=$(G150_TRIAL_PERIOD) RTL_FILES="$(call eco_files,d["files"],$(G150_TRIAL_DESIGN))"
+	mkdir -p $(G150_FREE_BUILD)/src && cp $(G150_TRIAL_DESIGN) $(G150_FREE_BUILD)/src/
+	@$(MAKE) --no-print-directory g150-trial-frozen FLOW_BUILD=$(G150_FREE_BUILD) > $(G150_FREE_BUILD)/frozen.txt 2>&1; \
+	  status=$$?; cat $(G150_FREE_BUILD)/frozen.txt; \
+	  [ $$status -ne 0 ] && grep -q '^FAIL  frozen' $(G150_FREE_BUILD)/frozen.txt && grep -q 'fail outline' $(G150_FREE_BUILD)/frozen.txt \
+	  || { echo "g150-trial-free: the frozen check did not fail on the outline"; exit 1; }
+	@echo "g150-trial-free: without the given outline the frozen check fails, as it must"
+
+# The outline file from the 1.0 final DEF; releases 1.1 to 1.3 keep the same die, core and pins.
+g150-outline: $(FINAL_DEF)
+	python3 scripts/outline_from_def.py $(FINAL_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef 1.0 $(G150_OUTLINE)
