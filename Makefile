@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/clocks.mk
 -include tools/equiv.mk
 include tools/sim.mk
+include tools/activity.mk
 include tools/scan.mk
 include eco/eco.mk
 include eco/spares.mk

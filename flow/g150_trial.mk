@@ -13,7 +13,7 @@ G150_OUTLINE := flow/outline_1.0.tcl
 G150_TRIAL_SETTINGS = FLOW_BUILD=$(G150_TRIAL_BUILD) SYM_CLK_PERIOD=$(G150_TRIAL_PERIOD) CROSSING_BOUND=$(G150_TRIAL_PERIOD) \
   FLOORPLAN_OUTLINE=$(G150_OUTLINE)
 
-.PHONY: g150-trial g150-trial-stages g150-trial-groups g150-trial-frozen g150-trial-free g150-outline
+.PHONY: g150-trial g150-trial-stages g150-trial-groups g150-trial-frozen g150-trial-free g150-control g150-outline
 
 g150-trial: $(G150_TRIAL_DESIGN)
 	$(MAKE) --no-print-directory g150-trial-stages $(G150_TRIAL_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(G150_TRIAL_DESIGN))"
@@ -43,6 +43,17 @@ g150-trial-groups:
 	$(call run_stage,groups_$(GROUP_NAME),$(FLOW_BUILD)/$(GROUP_STAGE).odb $(FUNC_SDC) $(SHIFT_SDC) scripts/group_report.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt,GROUP_STAGE=$(GROUP_STAGE) GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_MODE=$(GROUP_MODE) $(call layout,scripts/group_report.tcl,$(FLOW_LOGS)/groups_$(GROUP_NAME).log))
 	@cat $(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt
 
+# A control: the same layout at 6.666 ns from the netlist synthesized at 7.518 ns, as 1.3 was,
+# which tells the share of synthesis from that of the layout in the trial's slack.
+G150_CONTROL_BUILD := build/g150_control
+G150_CONTROL_SETTINGS = FLOW_BUILD=$(G150_CONTROL_BUILD) RTL_FILES="$(call eco_files,d["files"],$(G150_TRIAL_DESIGN))"
+g150-control: $(G150_TRIAL_DESIGN)
+	$(MAKE) --no-print-directory synth $(G150_CONTROL_SETTINGS)
+	$(MAKE) --no-print-directory detail_place -o synth $(G150_CONTROL_SETTINGS) SYM_CLK_PERIOD=$(G150_TRIAL_PERIOD) \
+	  CROSSING_BOUND=$(G150_TRIAL_PERIOD) FLOORPLAN_OUTLINE=$(G150_OUTLINE)
+	$(MAKE) --no-print-directory flow-timing flow-record cts g150-trial-groups -o place $(G150_CONTROL_SETTINGS) \
+	  SYM_CLK_PERIOD=$(G150_TRIAL_PERIOD) CROSSING_BOUND=$(G150_TRIAL_PERIOD) FLOORPLAN_OUTLINE=$(G150_OUTLINE) CHECKPOINT=place GROUP_STAGE=cts
+
 # The die, the core, the pins and their order of the placed trial against the 1.3 final DEF
 g150-trial-frozen:
 	signoff run signoff/thp_codec_g150_trial.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_CORES) --only frozen \
@@ -64,3 +75,23 @@ g150-trial-free: $(G150_TRIAL_DESIGN)
 # The outline file from the 1.0 final DEF; releases 1.1 to 1.3 keep the same die, core and pins.
 g150-outline: $(FINAL_DEF)
 	python3 scripts/outline_from_def.py $(FINAL_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef 1.0 $(G150_OUTLINE)
+
+# Power estimate of a checkpoint on the workload at the typical corner, for example
+# make power-estimate POWER_CHECKPOINT=build/g150_trial/cts.odb POWER_PERIOD=6.666 POWER_SOURCES=build/g150_trial/src
+# Release 1.3's final layout at 7.518 ns (the defaults) calibrates it against sign-off's figure.
+POWER_CHECKPOINT ?= build/rx_lost/final.odb
+POWER_SCOPE ?= thp_codec_tb/dut
+POWER_LAYOUT = $(patsubst %/,%,$(dir $(POWER_CHECKPOINT)))
+POWER_STAGE = $(basename $(notdir $(POWER_CHECKPOINT)))
+POWER_REPORTS = $(POWER_BUILD)/$(notdir $(POWER_LAYOUT))
+.PHONY: power-estimate
+power-estimate: power-activity
+	@test -f $(POWER_CHECKPOINT) || { echo "power-estimate: $(POWER_CHECKPOINT) is missing"; exit 1; }
+	@mkdir -p $(POWER_REPORTS)
+	@rm -f $(POWER_REPORTS)/$(POWER_STAGE)_power.txt
+	FLOW_BUILD=$(POWER_LAYOUT) POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_REPORTS=$(POWER_REPORTS) SYM_CLK_PERIOD=$(POWER_PERIOD) \
+	  $(call layout,scripts/power_estimate.tcl,$(POWER_REPORTS)/$(POWER_STAGE)_power.log) \
+	  || { tail -n 5 $(POWER_REPORTS)/$(POWER_STAGE)_power.log; echo "power-estimate: failed"; exit 1; }
+	@grep -q '^power estimate: ' $(POWER_REPORTS)/$(POWER_STAGE)_power.txt || { echo "power-estimate: no figure"; exit 1; }
+	@cat $(POWER_REPORTS)/$(POWER_STAGE)_power.txt

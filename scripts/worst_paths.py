@@ -1,6 +1,8 @@
-"""Short excerpts of the worst setup and hold path of each mode and corner in a sign-off run.
+"""Short excerpts of the worst setup and hold path of each mode and corner in a sign-off run, or
+of the worst path of each group in a layout trial's group reports.
 
 usage: worst_paths.py SIGNOFF_RUN_FOLDER > excerpt.txt
+       worst_paths.py --groups REPORTS_FOLDER PREFIX... > excerpt.txt
 """
 
 import pathlib
@@ -36,7 +38,7 @@ def summary(path, report):
     arrival_at = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
     stages = [STAGE.match(line) for line in lines[:arrival_at]]
     stages = [match for match in stages if match]
-    launch = next((index for index, m in enumerate(stages) if m.group(4).endswith("/CLK")), None)
+    launch = next((index for index, m in enumerate(stages) if re.search(r"/\w*CLK$", m.group(4))), None)
     data = stages[launch + 1:] if launch is not None else [m for m in stages if m.group(5) != "in"]
     slowest = sorted(data, key=lambda m: -float(m.group(1)))[:3]
     arrival = float(field(r"^\s*(-?[\d.]+)\s+data arrival time"))
@@ -53,7 +55,30 @@ def summary(path, report):
     ]
 
 
+def groups(folder, prefixes):
+    print(f"# Worst path of each group in {folder}, written by scripts/worst_paths.py from the layout")
+    print("# trial's group reports (the layout tool's timing, slow corner, wires as each report says).")
+    for prefix in prefixes:
+        summary_file = folder / f"{prefix}.txt"
+        if not summary_file.exists():
+            sys.exit(f"worst_paths: {summary_file} is missing")
+        heading = summary_file.read_text().splitlines()[0]
+        names = re.findall(r"^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+\d+\s+\d+$", summary_file.read_text(), re.M)
+        if not names:
+            sys.exit(f"worst_paths: no group lines in {summary_file}")
+        print(f"\n## {heading}")
+        for name in names:
+            report = folder / f"{prefix}.{name}.txt"
+            if not report.exists():
+                sys.exit(f"worst_paths: {report} is missing")
+            print(f"\n{name}")
+            print("\n".join(summary(worst_path(report), report)))
+
+
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--groups":
+        groups(pathlib.Path(sys.argv[2]), sys.argv[3:])
+        return
     run = pathlib.Path(sys.argv[1])
     print(f"# Worst paths of the sign-off run in {run}, written by scripts/worst_paths.py from its")
     print("# setup.rpt and hold.rpt (sign-off's own timing reports, extracted parasitics).")
