@@ -82,10 +82,10 @@ index 0000000..7d5751d
 +
 +endmodule
 diff --git a/tb/thp_codec_tb.sv b/tb/thp_codec_tb.sv
-index 3f28e58..f687d08 100644
+index 83a5c70..29b94c4 100644
 --- a/tb/thp_codec_tb.sv
 +++ b/tb/thp_codec_tb.sv
-@@ -15,7 +15,7 @@ module thp_codec_tb;
+@@ -13,7 +13,7 @@ module thp_codec_tb;
    localparam real CTL_DRIVE = 5.0;
    localparam real SYM_RESET_LOW = 200.0;
    localparam real CTL_RESET_LOW = 80.0;

@@ -127,7 +127,7 @@
  endpackage
 --- a/tb/thp_codec_tb.sv
 +++ b/tb/thp_codec_tb.sv
-@@ -15,7 +15,7 @@
+@@ -13,7 +13,7 @@
    localparam real CTL_DRIVE = 5.0;
    localparam real SYM_RESET_LOW = 200.0;
    localparam real CTL_RESET_LOW = 80.0;
@@ -136,7 +136,7 @@
  
    // traffic patterns
    localparam int PATTERN_OFF = 0;
-@@ -223,6 +223,15 @@
+@@ -224,6 +224,15 @@
    rx_seen_t  rx_seen[$];
    longint    rx_queue_from;
  
@@ -152,7 +152,7 @@
    // receive expectations
    bit     rx_expect_valid;
    int     rx_expect_data;
-@@ -308,6 +317,18 @@
+@@ -309,6 +318,18 @@
    int          sym_resets_started;
    logic [31:0] last_read;
  
@@ -171,7 +171,7 @@
    // requests to the register agent
    typedef struct {
      bit          write;
-@@ -431,6 +452,7 @@
+@@ -469,6 +490,7 @@
  
    always @(posedge ctl_clk) begin
      ctl_edges++;
@@ -179,7 +179,7 @@
      if (ctl_rst_n === 1'b1) begin
        if (ctl_high_edges < 1000) ctl_high_edges++;
      end else begin
-@@ -438,6 +460,13 @@
+@@ -476,6 +498,13 @@
      end
    end
  
@@ -193,7 +193,7 @@
    // ---------------------------------------------------------------------------
    // transmit model with a replayable log
  
-@@ -599,20 +628,56 @@
+@@ -637,20 +666,56 @@
      rx_apply(rx_model, event_item, 1'b0, 1'b0, out_valid, out_data);
    endfunction
  
@@ -251,7 +251,7 @@
          rx_apply(model, rx_log[i], rx_log[i].valid && enable, enable, out_valid, out_data);
          if (rx_log[i].op == RX_STEP) begin
            last_valid = out_valid;
-@@ -628,44 +693,80 @@
+@@ -666,44 +731,80 @@
            end
          end
        end
@@ -368,7 +368,7 @@
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -799,6 +900,10 @@
+@@ -837,6 +938,10 @@
            if (tx_defer || !switch_known) known = '0;
          end
          ADDR_TX_COUNT: value = 32'(x_count);
@@ -379,7 +379,7 @@
          ADDR_LMS_CTRL: value = shadow_step;
          default: value = '0;
        endcase
-@@ -856,6 +961,10 @@
+@@ -894,6 +999,10 @@
      last_rx_in_edge = sym_edge - 100000;
      rx_expect_valid = 0;
      rx_expect_data = 0;
@@ -390,7 +390,7 @@
      loopback_valid = 0;
      if (rx_source == SOURCE_LOOPBACK) channel_clear();
  
-@@ -896,6 +1005,7 @@
+@@ -934,6 +1043,7 @@
      int out_data;
  
      sym_edge++;
@@ -398,7 +398,7 @@
  
      // E is the third edge with sym_rst_n high, or the first in scan mode,
      // where the reset synchronizers pass the pin straight through
-@@ -947,13 +1057,14 @@
+@@ -985,13 +1095,14 @@
        end
      end
  
@@ -414,7 +414,7 @@
      check_tx();
      check_rx();
      drive_inputs();
-@@ -1042,6 +1153,7 @@
+@@ -1080,6 +1191,7 @@
          return;
        end
        if (take == 2 && !sym_episode) note_enable_outcome(1);
@@ -422,7 +422,7 @@
        tx_output(tx_slot_data[slot], xi, xq);
      end else begin
        if (take == 1 || xi != tx_last_i || xq != tx_last_q) begin
-@@ -1230,9 +1342,18 @@
+@@ -1283,9 +1395,18 @@
      transfer_highest = -1;
      transfer_range_known = 1;
      for (int i = 0; i < 3; i++) transfer_outcomes[i] = 0;
@@ -430,19 +430,19 @@
 +    transfer_sample_values.delete();
 +    transfer_model_lowest = 64'h7fff_ffff_ffff_ffff;
 +    transfer_model_highest = -1;
-+  endfunction
-+
-+  function automatic bit is_count_address(logic [7:0] addr);
-+    return addr == ADDR_TX_COUNT || addr == ADDR_SWITCH_COUNT || addr == ADDR_RX_COUNT;
    endfunction
  
 -  function automatic void transfer_sample();
++  function automatic bit is_count_address(logic [7:0] addr);
++    return addr == ADDR_TX_COUNT || addr == ADDR_SWITCH_COUNT || addr == ADDR_RX_COUNT;
++  endfunction
++
 +  // A sample at a sym_clk edge is what an access at that edge returns.
 +  function automatic void transfer_sample(bit at_edge = 1'b0);
      logic [31:0] value;
      logic [31:0] known;
      if (!transfer_write) begin
-@@ -1240,12 +1361,29 @@
+@@ -1293,12 +1414,29 @@
        transfer_known &= known;
        transfer_ones |= value & known;
        transfer_zeros |= ~value & known;
@@ -473,7 +473,7 @@
          end
        end
      end else begin
-@@ -1264,6 +1402,8 @@
+@@ -1317,6 +1455,8 @@
      transfer_data = wdata;
      transfer_start_count = x_count;
      transfer_start_edge = sym_edge;
@@ -482,7 +482,7 @@
      transfer_restart();
      if (write && addr == ADDR_CTRL) begin
        if (wdata[0] != shadow_ctrl[0]) begin
-@@ -1303,13 +1443,37 @@
+@@ -1356,13 +1496,37 @@
      end
    endfunction
  
@@ -522,7 +522,7 @@
        return;
      end
      if (is_tap_address(transfer_address, bank, index) && shadow_tap_uncertain[bank][index]) begin
-@@ -1750,6 +1914,7 @@
+@@ -1803,6 +1967,7 @@
      if (rx_out_count != words) fail($sformatf("%0d decoded words for %0d sent", rx_out_count, words));
      read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
      expect_register(ADDR_TX_COUNT, 32'(words));
@@ -530,7 +530,7 @@
  
      tx_mbps = 1000.0 * real'(tx_out_count * mode_bits(2)) / (tx_last_time - tx_first_time + period);
      rx_mbps = 1000.0 * real'(rx_out_count * mode_bits(2)) / (rx_last_time - rx_first_time + period);
-@@ -1769,12 +1934,15 @@
+@@ -1822,12 +1987,15 @@
        rx_defer = 1;
        rx_defer_start = sym_edge + 1;
        write_register(ADDR_CTRL, {30'b0, ~shadow_ctrl[1], 1'b1});
@@ -546,15 +546,15 @@
      // receive enable changes in traffic
      program_bank(1, 80);
      write_register(ADDR_BANK, 32'd1);
-@@ -1813,6 +1981,7 @@
+@@ -1874,6 +2042,7 @@
+     read_register(ADDR_STATUS, last_read);
      write_register(ADDR_MODE, 32'd1);
-     expect_register(ADDR_MODE, 32'd0);
      wait_rx_drained();
 +    read_register(ADDR_RX_COUNT, count);
- 
-     // RX_ACTIVE and the refusal it causes, a little before and after its 320 cycles
-     while (sym_edge - last_rx_in_edge < RX_IDLE - 40) @(posedge sym_clk);
-@@ -1838,6 +2007,7 @@
+     while (sym_edge - last_rx_in_edge < RX_IDLE + 10) @(posedge sym_clk);
+     read_register(ADDR_STATUS, last_read);
+     write_register(ADDR_MODE, 32'd3);
+@@ -1894,6 +2063,7 @@
      expect_register(ADDR_STATUS, 32'h0000_0008);
      write_register(ADDR_MODE, 32'd1);
      expect_register(ADDR_MODE, 32'd1);
@@ -562,7 +562,7 @@
  
      // 64-QAM in bursts
      write_register(ADDR_CTRL, 32'd3);
-@@ -1857,6 +2027,7 @@
+@@ -1913,6 +2083,7 @@
    task automatic test_gaps();
      int tx_patterns [3] = '{PATTERN_ALTERNATE, PATTERN_QUARTER, PATTERN_RANDOM};
      int rx_patterns [3] = '{PATTERN_GAP64, PATTERN_RANDOM, PATTERN_BURSTS};
@@ -570,7 +570,7 @@
  
      program_bank(1, 96);
      write_register(ADDR_BANK, 32'd1);
-@@ -1876,8 +2047,12 @@
+@@ -1932,8 +2103,12 @@
      for (int i = 0; i < 3; i++) begin
        set_rx(SOURCE_FAR_END, rx_patterns[i], 700 + 37 * i, 90);
        set_tx(tx_patterns[i], 240, 50);
@@ -583,7 +583,7 @@
      end
      if (rx_latency_max != RX_PIPE) fail($sformatf("largest receive latency %0d", rx_latency_max));
      if (tx_latency_max != TX_PIPE) fail($sformatf("largest transmit latency %0d", tx_latency_max));
-@@ -1895,6 +2070,7 @@
+@@ -1951,6 +2126,7 @@
      sym_wait(TX_PIPE + 2);
      read_register(ADDR_TX_COUNT, last_read);
      if (longint'(last_read) != x_count) fail("TX_COUNT differs from the symbols seen");
@@ -591,7 +591,7 @@
    endtask
  
    task automatic test_regs();
-@@ -1961,8 +2137,9 @@
+@@ -2017,8 +2193,9 @@
      write_register(ADDR_ID, 32'h0);
      write_register(ADDR_SWITCH_COUNT, 32'hffff_ffff);
      write_register(ADDR_TX_COUNT, 32'hffff_ffff);
@@ -602,7 +602,7 @@
      read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
  
      // BANK, then bank A written once two symbols have left it
-@@ -2071,6 +2248,7 @@
+@@ -2127,6 +2304,7 @@
    task automatic test_resets();
      logic [31:0] data;
      bit acked;
@@ -610,7 +610,7 @@
      real start;
      real span;
  
-@@ -2087,7 +2265,7 @@
+@@ -2143,7 +2321,7 @@
      wait_symbol_domain();
      sym_wait(300);
      set_tx(PATTERN_OFF, 0);
@@ -619,7 +619,7 @@
      read_map(ADDR_TAP_B, ADDR_TAP_B + 8'(L - 1));
      read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
  
-@@ -2107,9 +2285,50 @@
+@@ -2163,9 +2341,50 @@
      if (!acked) fail("first request after the control reset lost");
      wait_tx_done();
      wait_rx_drained();
@@ -671,7 +671,7 @@
      // both at minimum length, together and overlapping
      set_tx(PATTERN_FULL, -1);
      sym_wait(50);
-@@ -2119,7 +2338,7 @@
+@@ -2175,7 +2394,7 @@
      join
      transfer(1'b0, ADDR_STATUS, '0, data, acked);
      wait_symbol_domain();
@@ -680,7 +680,7 @@
      fork
        pulse_sym_reset(SYM_RESET_LOW);
        begin
-@@ -2139,7 +2358,7 @@
+@@ -2195,7 +2414,7 @@
      join
      transfer(1'b1, ADDR_TAP_B, 32'h0004_0005, data, acked);
      wait_symbol_domain();
@@ -689,7 +689,7 @@
      read_register(ADDR_TAP_B, data);
  
      // length of a transfer and its back-to-back follower, then the sweeps over it
-@@ -2292,8 +2511,10 @@
+@@ -2348,8 +2567,10 @@
      estimate = wrap_signed(int'(data[15:0]), 16);
      note($sformatf("LMS estimate of tap 1 (real part) %0d, receive input peak %0d", estimate, rx_input_peak));
  
@@ -701,7 +701,7 @@
      read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
      loopback_run(PATTERN_RANDOM, 503, 70);
      read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
-@@ -2364,6 +2585,7 @@
+@@ -2427,6 +2648,7 @@
      if (rx_pld_valid !== 1'b1) bench_fail("no decoded words streaming at the stopped-clock reset");
      pulse_sym_reset_clock_stopped(SYM_RESET_LOW);
      wait_symbol_domain();
@@ -709,21 +709,40 @@
      set_rx(SOURCE_FAR_END, PATTERN_OFF, 0);
      sym_wait(RX_PIPE + 20);
  
-@@ -2388,6 +2610,122 @@
+@@ -2451,6 +2673,147 @@
      sym_wait(RX_PIPE + 10);
    endtask
  
-+  // One access from an idle port at the given part of the sym_clk period, with both counts
-+  // stepping at every edge in loopback: a read of TX_COUNT (kind 0) or RX_COUNT (kind 1), whose
++  // Wait for a drive point whose ctl_clk edge is followed, after the given number of edges, by
++  // a ctl_clk period that holds the rarer of its two possible counts of sym_clk edges. Near a
++  // whole ratio of the periods (20 / 6.76 is 2.96) that is a narrow part of the sym_clk period,
++  // which the sixteenths can miss.
++  task automatic wait_ctl_rare(int edges);
++    real step = floor_mod(ctl_period, period);
++    real low = (step < period / 2.0) ? period - step : 0.0;
++    real width = (step < period / 2.0) ? step : period - step;
++    int guard = 0;
++    forever begin
++      ctl_cycle();
++      if (floor_mod(ctl_edge_time - period / 2.0 + real'(edges) * step - low, period) < width) return;
++      guard++;
++      if (guard > 400) abort_run("no ctl_clk edge in the wanted phase");
++    end
++  endtask
++
++  // One access from an idle port at the given part of the sym_clk period, or with rare set, with
++  // its ctl_clk edge of that index starting a period of the rarer count. Both counts step at
++  // every edge in loopback. It is a read of TX_COUNT (kind 0) or RX_COUNT (kind 1), whose
 +  // value names its access edge, or a CTRL write that clears TX_EN (kind 2), whose access edge
 +  // is that of the last word taken. The access edge is kept as an offset from each of the first
 +  // four ctl_clk edges of the transfer.
-+  task automatic timed_access(int kind, int part);
++  task automatic timed_access(int kind, int part, int rare = -1);
 +    logic [31:0] data;
 +    longint access;
 +    longint marks[$];
 +    repeat (6) ctl_cycle();
-+    wait_ctl_phase(part, 16);
++    if (rare >= 0) wait_ctl_rare(rare + 1);
++    else wait_ctl_phase(part, 16);
 +    if (kind == 2) begin
 +      write_register(ADDR_CTRL, 32'd2);
 +      marks = transfer_ctl_marks;
@@ -771,6 +790,12 @@
 +      timed_access(1, part);
 +    end
 +    for (int part = 0; part < 16; part++) timed_access(2, part);
++
++    // An edge next to the one that raises the request level shows a fixed delay too, unless some
++    // access has a period of the rarer count between them. So each kind also starts one such
++    // period at each of the first three edges.
++    for (int rare = 0; rare < 3; rare++)
++      for (int kind = 0; kind < 3; kind++) timed_access(kind, 0, rare);
 +    set_tx(PATTERN_OFF, 0);
 +    wait_tx_done();
 +    wait_rx_drained();
@@ -832,7 +857,7 @@
    // ---------------------------------------------------------------------------
    // main
  
-@@ -2470,6 +2808,10 @@
+@@ -2539,6 +2902,10 @@
      rx_defer_start = 0;
      rx_seen.delete();
      rx_queue_from = 0;
@@ -843,7 +868,7 @@
      statistics_restart();
      tx_first_time = 0.0;
      tx_last_time = 0.0;
-@@ -2532,6 +2874,12 @@
+@@ -2601,6 +2968,12 @@
      sym_reset_after_ack = -1.0;
      sym_resets_started = 0;
      last_read = '0;
@@ -856,7 +881,7 @@
      transfers_acked = 0;
      transfers_aborted = 0;
      acks_across_reset = 0;
-@@ -2603,6 +2951,7 @@
+@@ -2673,6 +3046,7 @@
        "lms": test_lms();
        "noise": test_noise();
        "scan": test_scan();

@@ -134,10 +134,10 @@ index 2347bcf..fe7678f 100644
        in_symbol_q <= rx_sym_q;
      end
 diff --git a/tb/thp_codec_tb.sv b/tb/thp_codec_tb.sv
-index f687d08..31fb04a 100644
+index 29b94c4..97954ff 100644
 --- a/tb/thp_codec_tb.sv
 +++ b/tb/thp_codec_tb.sv
-@@ -15,7 +15,7 @@ module thp_codec_tb;
+@@ -13,7 +13,7 @@ module thp_codec_tb;
    localparam real CTL_DRIVE = 5.0;
    localparam real SYM_RESET_LOW = 200.0;
    localparam real CTL_RESET_LOW = 80.0;
@@ -146,7 +146,7 @@ index f687d08..31fb04a 100644
  
    // traffic patterns
    localparam int PATTERN_OFF = 0;
-@@ -48,6 +48,7 @@ module thp_codec_tb;
+@@ -46,6 +46,7 @@ module thp_codec_tb;
    localparam int RX_MODE = 1;
    localparam int RX_LMS = 2;
    localparam int RX_CLEAR = 3;
@@ -154,7 +154,7 @@ index f687d08..31fb04a 100644
  
    // banks of X and X1 as the bench knows them, besides 0 (A) and 1 (B)
    localparam int X_BANK_RESET = 2;
-@@ -232,12 +233,26 @@ module thp_codec_tb;
+@@ -233,12 +234,26 @@ module thp_codec_tb;
    longint      deferred_count_first[$];
    longint      deferred_count_last[$];
  
@@ -181,7 +181,7 @@ index f687d08..31fb04a 100644
    bit     payload_compare;
    int     payload_mismatches;
  
-@@ -306,6 +321,17 @@ module thp_codec_tb;
+@@ -307,6 +322,17 @@ module thp_codec_tb;
    bit          transfer_outcomes [3];
    longint      transfer_start_count;
    longint      transfer_start_edge;
@@ -199,7 +199,7 @@ index f687d08..31fb04a 100644
    int          request_serial;
    int          acknowledged_serial;
    longint      request_edge;
-@@ -467,6 +493,11 @@ module thp_codec_tb;
+@@ -505,6 +531,11 @@ module thp_codec_tb;
      return sym_edge;
    endfunction
  
@@ -211,7 +211,7 @@ index f687d08..31fb04a 100644
    // ---------------------------------------------------------------------------
    // transmit model with a replayable log
  
-@@ -607,7 +638,8 @@ module thp_codec_tb;
+@@ -645,7 +676,8 @@ module thp_codec_tb;
        RX_MODE: model.set_mode(event_item.value);
        RX_LMS: model.set_lms(event_item.value[0], event_item.shift);
        RX_CLEAR: model.lms_clear();
@@ -221,7 +221,7 @@ index f687d08..31fb04a 100644
      endcase
    endfunction
  
-@@ -766,7 +798,10 @@ module thp_codec_tb;
+@@ -804,7 +836,10 @@ module thp_codec_tb;
      rx_input_edges.delete();
      rx_queue_from = sym_edge + RX_PIPE + 1;
      rx_defer = 0;
@@ -232,7 +232,7 @@ index f687d08..31fb04a 100644
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -873,6 +908,14 @@ module thp_codec_tb;
+@@ -911,6 +946,14 @@ module thp_codec_tb;
        if (state == 1) value[2 + bank] = 1'b1;
        if (state == 2) known[2 + bank] = 1'b0;
      end
@@ -247,7 +247,7 @@ index f687d08..31fb04a 100644
      value[8] = shadow_mode_refused;
      value[9] = shadow_tap_refused;
    endfunction
-@@ -995,7 +1038,16 @@ module thp_codec_tb;
+@@ -1033,7 +1076,16 @@ module thp_codec_tb;
        end
        if (transfer_data[1]) rx_enable_state = 2;
      end
@@ -265,7 +265,7 @@ index f687d08..31fb04a 100644
    endfunction
  
    function automatic void on_sym_edge();
-@@ -1033,7 +1085,12 @@ module thp_codec_tb;
+@@ -1071,7 +1123,12 @@ module thp_codec_tb;
      if (models_running) begin
        rx_event_t event_item;
        bit enable = rx_window ? 1'(rx_enable_old) : (rx_enable_state == 1);
@@ -279,7 +279,7 @@ index f687d08..31fb04a 100644
        taken = rx_drive_valid && enable;
        event_item.op = RX_STEP;
        event_item.edge_index = sym_edge;
-@@ -1049,7 +1106,7 @@ module thp_codec_tb;
+@@ -1087,7 +1144,7 @@ module thp_codec_tb;
        rx_expect_valid = out_valid;
        rx_expect_data = out_data;
        if (taken || (rx_window && rx_drive_valid && rx_enable_new == 1)) last_rx_in_edge = sym_edge;
@@ -288,7 +288,7 @@ index f687d08..31fb04a 100644
          if (!sym_episode) begin
            rx_payloads.push_back(rx_drive_payload);
            rx_input_edges.push_back(sym_edge);
-@@ -1065,6 +1122,8 @@ module thp_codec_tb;
+@@ -1103,6 +1160,8 @@ module thp_codec_tb;
  
    always @(negedge sym_clk) begin
      rx_count_now = rx_model.received_count();
@@ -297,7 +297,7 @@ index f687d08..31fb04a 100644
      check_tx();
      check_rx();
      drive_inputs();
-@@ -1220,7 +1279,7 @@ module thp_codec_tb;
+@@ -1258,7 +1317,7 @@ module thp_codec_tb;
        fail($sformatf("receive output valid %0d data 0x%02x, model valid %0d data 0x%02x",
                       rx_pld_valid, data, rx_expect_valid, rx_expect_data));
      end
@@ -306,7 +306,7 @@ index f687d08..31fb04a 100644
      else if (rx_pld_valid) rx_out_count++;
    endfunction
  
-@@ -1292,6 +1351,21 @@ module thp_codec_tb;
+@@ -1330,6 +1389,21 @@ module thp_codec_tb;
        end
        valid = 1;
      end
@@ -328,7 +328,7 @@ index f687d08..31fb04a 100644
      rx_sym_valid = valid;
      rx_sym_i = 12'(yi);
      rx_sym_q = 12'(yq);
-@@ -1344,6 +1418,7 @@ module thp_codec_tb;
+@@ -1397,6 +1471,7 @@ module thp_codec_tb;
      for (int i = 0; i < 3; i++) transfer_outcomes[i] = 0;
      transfer_sample_edges.delete();
      transfer_sample_values.delete();
@@ -336,7 +336,7 @@ index f687d08..31fb04a 100644
      transfer_model_lowest = 64'h7fff_ffff_ffff_ffff;
      transfer_model_highest = -1;
    endfunction
-@@ -1374,6 +1449,12 @@ module thp_codec_tb;
+@@ -1427,6 +1502,12 @@ module thp_codec_tb;
              transfer_sample_values.push_back(value);
            end
          end
@@ -349,7 +349,7 @@ index f687d08..31fb04a 100644
        end else if (is_count_address(transfer_address)) begin
          if (known != '1) begin
            transfer_range_known = 0;
-@@ -1404,7 +1485,26 @@ module thp_codec_tb;
+@@ -1457,7 +1538,26 @@ module thp_codec_tb;
      transfer_start_edge = sym_edge;
      transfer_ctl_marks.delete();
      transfer_access_edge = -1;
@@ -366,7 +366,7 @@ index f687d08..31fb04a 100644
 +    if (transfer_timed) begin
 +      if (access_mark < 0) bench_fail("timed transfer before the access edge is known");
 +      if (!transfer_from_idle) bench_fail("timed transfer from a busy port");
-+      timed_predicted = sym_edges_at(ctl_edge_time + CTL_PERIOD * real'(access_mark + 1)) + access_delay;
++      timed_predicted = sym_edges_at(ctl_edge_time + ctl_period * real'(access_mark + 1)) + access_delay;
 +      foreach (timed_offsets[i]) rx_planned.push_back(timed_predicted + longint'(timed_offsets[i]));
 +      timed_offsets.delete();
 +      rx_switch_old = shadow_ctrl[1];
@@ -376,7 +376,7 @@ index f687d08..31fb04a 100644
      if (write && addr == ADDR_CTRL) begin
        if (wdata[0] != shadow_ctrl[0]) begin
          tx_enable_before = int'(shadow_ctrl[0]);
-@@ -1412,16 +1512,19 @@ module thp_codec_tb;
+@@ -1465,16 +1565,19 @@ module thp_codec_tb;
          tx_enable_dropped = 0;
          tx_enable_taken = 0;
        end
@@ -397,7 +397,7 @@ index f687d08..31fb04a 100644
      if (write && addr == ADDR_BANK && wdata[0] != shadow_bank[0] && !tx_defer && (tx_traffic_on() || tx_active_state() != 0))
        bench_fail("APPLY in traffic without deferred checking");
      transfer_sample();
-@@ -1456,6 +1559,20 @@ module thp_codec_tb;
+@@ -1509,6 +1612,20 @@ module thp_codec_tb;
      end
    endfunction
  
@@ -418,7 +418,7 @@ index f687d08..31fb04a 100644
    function automatic void check_read(logic [31:0] rdata);
      logic [31:0] mask;
      int bank;
-@@ -1480,6 +1597,7 @@ module thp_codec_tb;
+@@ -1533,6 +1650,7 @@ module thp_codec_tb;
        learn_tap(bank, index, rdata);
        return;
      end
@@ -426,7 +426,7 @@ index f687d08..31fb04a 100644
      mask = transfer_known & ~(transfer_ones & transfer_zeros);
      if ((rdata & mask) != (transfer_ones & mask))
        fail($sformatf("read of 0x%02x returned 0x%08x, expected 0x%08x (checked bits 0x%08x)",
-@@ -1532,6 +1650,13 @@ module thp_codec_tb;
+@@ -1585,6 +1703,13 @@ module thp_codec_tb;
          shadow_bank = 32'(target);
        end
        ADDR_STATUS: begin
@@ -440,7 +440,7 @@ index f687d08..31fb04a 100644
          if (data[8]) shadow_mode_refused = 0;
          if (data[9]) shadow_tap_refused = 0;
        end
-@@ -1545,8 +1670,16 @@ module thp_codec_tb;
+@@ -1598,8 +1723,16 @@ module thp_codec_tb;
    endfunction
  
    function automatic void transfer_close(logic [31:0] rdata);
@@ -457,7 +457,7 @@ index f687d08..31fb04a 100644
      if (rx_window) begin
        rx_window = 0;
        rx_window_last = sym_edge;
-@@ -1556,7 +1689,7 @@ module thp_codec_tb;
+@@ -1609,7 +1742,7 @@ module thp_codec_tb;
        return;
      end
      if (rdata != '0) fail($sformatf("reg_rdata 0x%08x after a write", rdata));
@@ -466,7 +466,7 @@ index f687d08..31fb04a 100644
          && last_rx_in_edge >= transfer_start_edge)
        bench_fail("receive symbols taken while the LMS or receive setting changed");
      if (transfer_outcomes[2] || (transfer_outcomes[0] && transfer_outcomes[1]))
-@@ -1568,6 +1701,7 @@ module thp_codec_tb;
+@@ -1621,6 +1754,7 @@ module thp_codec_tb;
      int bank;
      int index;
      transfer_active = 0;
@@ -474,7 +474,7 @@ index f687d08..31fb04a 100644
      acknowledged_serial = request_serial;
      if (!transfer_write) return;
      if (is_tap_address(transfer_address, bank, index)) begin
-@@ -1629,6 +1763,7 @@ module thp_codec_tb;
+@@ -1682,6 +1816,7 @@ module thp_codec_tb;
          rdata = reg_rdata;
          acked = 1;
          ack_time = $realtime;
@@ -482,7 +482,7 @@ index f687d08..31fb04a 100644
          last_transfer_cycles = int'(ctl_edges - request_edge);
          transfers_acked++;
          if (e_time > present_time) acks_across_reset++;
-@@ -1937,6 +2072,11 @@ module thp_codec_tb;
+@@ -1990,6 +2125,11 @@ module thp_codec_tb;
        read_register(ADDR_RX_COUNT, last_read);
        sym_wait(RX_PIPE + 3 * BLOCK_LENGTH);
        rx_resolve();
@@ -494,13 +494,15 @@ index f687d08..31fb04a 100644
      end
    endtask
  
-@@ -2726,6 +2866,243 @@ module thp_codec_tb;
+@@ -2814,6 +2954,246 @@ module thp_codec_tb;
      expect_register(ADDR_RX_COUNT, count + 32'd500);
    endtask
  
-+  // The access edge of a request from an idle port, learnt from TX_COUNT reads at each eighth
-+  // of the sym_clk period while the count steps at every edge. It is kept as an offset from the
-+  // one ctl_clk edge of the transfer that gives every read the same offset.
++  // The access edge of a request from an idle port, learnt from TX_COUNT reads while the count
++  // steps at every edge: one at each eighth of the sym_clk period, and one with each of the first
++  // three ctl_clk edges of the transfer starting a period of the rarer count (see wait_ctl_rare).
++  // It is kept as an offset from the one ctl_clk edge of the transfer that gives every read the
++  // same offset.
 +  task automatic learn_access_edge();
 +    logic [31:0] data;
 +    longint low [4];
@@ -512,9 +514,10 @@ index f687d08..31fb04a 100644
 +    write_register(ADDR_CTRL, shadow_ctrl | 32'd1);
 +    set_tx(PATTERN_FULL, -1);
 +    sym_wait(10);
-+    for (int part = 0; part < 8; part++) begin
++    for (int i = 0; i < 11; i++) begin
 +      repeat (6) ctl_cycle();
-+      wait_ctl_phase(part, 8);
++      if (i < 8) wait_ctl_phase(i, 8);
++      else wait_ctl_rare(i - 7);
 +      read_register(ADDR_TX_COUNT, data);
 +      if (transfer_access_edge < 0 || transfer_ctl_marks.size() < 4) begin
 +        bench_fail("TX_COUNT read with no single access edge");
@@ -738,7 +741,7 @@ index f687d08..31fb04a 100644
    // ---------------------------------------------------------------------------
    // main
  
-@@ -2797,6 +3174,7 @@ module thp_codec_tb;
+@@ -2891,6 +3271,7 @@ module thp_codec_tb;
      rx_payloads.delete();
      rx_input_edges.delete();
      last_rx_in_edge = -100000;
@@ -746,7 +749,7 @@ index f687d08..31fb04a 100644
      payload_compare = 1;
      rx_log.delete();
      rx_defer = 0;
-@@ -2812,6 +3190,15 @@ module thp_codec_tb;
+@@ -2906,6 +3287,15 @@ module thp_codec_tb;
      rx_count_low = 0;
      rx_count_high = 0;
      deferred_count_clear();
@@ -762,7 +765,7 @@ index f687d08..31fb04a 100644
      statistics_restart();
      tx_first_time = 0.0;
      tx_last_time = 0.0;
-@@ -2861,6 +3248,16 @@ module thp_codec_tb;
+@@ -2955,6 +3345,16 @@ module thp_codec_tb;
      transfer_write = 0;
      transfer_address = '0;
      transfer_data = '0;
@@ -779,9 +782,9 @@ index f687d08..31fb04a 100644
      transfer_restart();
      transfer_start_count = 0;
      transfer_start_edge = 0;
-@@ -2941,19 +3338,29 @@ module thp_codec_tb;
-     wait_symbol_domain();
-     $display("test %s, seed %0d, sym_clk %0.3f ns, ctl_clk phase %0.3f ns", test_name, seed, period, ctl_phase);
+@@ -3036,19 +3436,29 @@ module thp_codec_tb;
+     $display("test %s, seed %0d, sym_clk %0.3f ns, ctl_clk %0.3f ns at phase %0.3f ns", test_name, seed, period, ctl_period,
+              ctl_phase);
  
 -    case (test_name)
 -      "workload": test_workload();

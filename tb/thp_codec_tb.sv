@@ -10,8 +10,6 @@ module thp_codec_tb;
   localparam int RX_PIPE = 265;
   localparam int RX_IDLE = RX_IDLE_CYCLES;
   localparam int LMS_SETTLE = 40;
-  localparam real CTL_HALF = 10.0;
-  localparam real CTL_PERIOD = 20.0;
   localparam real CTL_DRIVE = 5.0;
   localparam real SYM_RESET_LOW = 200.0;
   localparam real CTL_RESET_LOW = 80.0;
@@ -142,6 +140,7 @@ module thp_codec_tb;
   string       test_name;
   int          seed;
   real         period;
+  real         ctl_period;
   real         ctl_phase;
   real         watchdog_ns;
   int unsigned random_state;
@@ -156,6 +155,8 @@ module thp_codec_tb;
   longint ctl_edges;
   int     ctl_high_edges;
   int     ctl_reset_count;
+  real    sym_release_time;
+  real    ctl_release_time;
 
   // symbol domain bookkeeping
   longint sym_edge;
@@ -355,6 +356,11 @@ module thp_codec_tb;
     return random_state;
   endfunction
 
+  function automatic void restart_random(int stream);
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9) ^ (32'(stream) * 32'h85eb_ca6b);
+    if (random_state == 0) random_state = 1;
+  endfunction
+
   function automatic int random_range(int low, int high);
     int unsigned span = int'(high - low + 1);
     return low + int'(random_word() % span);
@@ -423,11 +429,43 @@ module thp_codec_tb;
     forever begin
       ctl_edge_time = $realtime;
       ctl_clk = 1'b1;
-      #(CTL_HALF);
+      #(ctl_period / 2.0);
       ctl_clk = 1'b0;
-      #(CTL_HALF);
+      #(ctl_period / 2.0);
     end
   endtask
+
+  // ctl_clk runs at 20 ns unless its edges would then take more than 64 cycles to fall in every
+  // sixteenth of the sym_clk period, as they do near a ratio of small whole numbers (20 / 6.666
+  // is 3.0003, 20 / 6.0 is 3.3333). It then takes the nearest period within 0.5% of 20 ns, in
+  // steps of 2 ps, that does, trying the longer or the shorter side first by the seed.
+  function automatic real pick_ctl_period();
+    int sym_ps = 2 * int'(period * 500.0);
+    for (int step = 0; step <= 50; step++) begin
+      for (int side = 0; side < 2; side++) begin
+        int ctl_ps = 20000 + ((side == seed % 2) ? 2 : -2) * step;
+        if (phases_spread(ctl_ps, sym_ps, 64, 16)) return real'(ctl_ps) / 1000.0;
+      end
+    end
+    abort_run($sformatf("no ctl_clk period within 0.5%% of 20 ns sweeps the sym_clk period of %0.3f ns", period));
+    return 20.0;
+  endfunction
+
+  // whether the first edges of one clock fall in every part of the other's period
+  function automatic bit phases_spread(int ctl_ps, int sym_ps, int edges, int parts);
+    int phases[$];
+    for (int n = 0; n < edges; n++) phases.push_back(int'((longint'(n) * ctl_ps) % sym_ps));
+    phases.sort();
+    phases.push_back(phases[0] + sym_ps);
+    for (int i = 1; i < phases.size(); i++)
+      if ((phases[i] - phases[i - 1]) * parts >= sym_ps) return 0;
+    return 1;
+  endfunction
+
+  // sym_clk edges in a number of ctl_clk cycles, rounded up
+  function automatic int ctl_cycles_in_edges(int cycles);
+    return int'($ceil(real'(cycles) * ctl_period / period));
+  endfunction
 
   always @(posedge ctl_clk) begin
     ctl_edges++;
@@ -1196,6 +1234,17 @@ module thp_codec_tb;
     if (monitors_on) monitor_ack();
   end
 
+  always @(posedge sym_rst_n) sym_release_time = $realtime;
+  always @(posedge ctl_rst_n) ctl_release_time = $realtime;
+
+  // ctl_clk edges from the later release of the two reset pins up to the last one, counting an
+  // edge at the release itself
+  function automatic int edges_since_release();
+    real release_time = (sym_release_time > ctl_release_time) ? sym_release_time : ctl_release_time;
+    if (ctl_edge_time < release_time) return 0;
+    return int'($floor((ctl_edge_time - release_time + 0.001) / ctl_period)) + 1;
+  endfunction
+
   function automatic void monitor_ack();
     if ($isunknown(reg_ack)) begin
       fail("reg_ack unknown");
@@ -1205,6 +1254,10 @@ module thp_codec_tb;
       if ($isunknown(reg_rdata)) fail("reg_rdata unknown with reg_ack");
       if (ack_previous) fail("reg_ack high for more than one cycle");
       if (ctl_rst_n !== 1'b1 || ctl_high_edges < 3) fail("reg_ack during the control reset");
+      // Two synchronizer stages, the hold and the confirmation see sym_rst_n high, and three more
+      // edges pass before acknowledges resume, so reg_ack rises at the eighth edge at the earliest.
+      else if (sym_rst_n === 1'b1 && edges_since_release() < 8)
+        fail($sformatf("reg_ack at ctl_clk edge %0d after the resets were released", edges_since_release()));
       if (sym_episode && ctl_edge_time >= sym_deadline) fail("reg_ack while the symbol domain is in reset");
       if (acknowledged_serial == request_serial) fail("reg_ack without a pending request");
       else if (ctl_edges - request_edge < 3) fail("reg_ack too soon after the request");
@@ -1557,9 +1610,9 @@ module thp_codec_tb;
   endfunction
 
   function automatic real clear_of_ctl_edges(real when);
-    real offset = floor_mod(when - ctl_phase, CTL_PERIOD);
+    real offset = floor_mod(when - ctl_phase, ctl_period);
     if (offset < 0.3) return when + 0.3 - offset;
-    if (offset > CTL_PERIOD - 0.3) return when + CTL_PERIOD - offset + 0.3;
+    if (offset > ctl_period - 0.3) return when + ctl_period - offset + 0.3;
     return when;
   endfunction
 
@@ -1574,7 +1627,7 @@ module thp_codec_tb;
     // scan mode takes the pin without the acknowledge hold
     if (scan_mode === 1'b1) sym_deadline = $realtime + 0.5;
     else if (ctl_rst_n === 1'b0) sym_deadline = $realtime + 3.0 * period + 0.5;
-    else sym_deadline = $realtime + 4.0 * CTL_PERIOD + 3.0 * period + 0.5;
+    else sym_deadline = $realtime + 4.0 * ctl_period + 3.0 * period + 0.5;
     release_time = clear_of_sym_edges($realtime + width);
     #(release_time - $realtime);
     sym_rst_n = 1'b1;
@@ -1812,12 +1865,15 @@ module thp_codec_tb;
     write_register(ADDR_CTRL, 32'd0);
     write_register(ADDR_MODE, 32'd1);
     expect_register(ADDR_MODE, 32'd0);
-    wait_rx_drained();
 
-    // RX_ACTIVE and the refusal it causes, a little before and after its 320 cycles
-    while (sym_edge - last_rx_in_edge < RX_IDLE - 40) @(posedge sym_clk);
+    // RX_ACTIVE and the refusal it causes, a little before and after its 320 cycles. The STATUS
+    // read and the MODE write take up to 16 ctl_clk cycles, which is 43 sym_clk edges at 7.518 ns
+    // and 54 at 6.0 ns, so they start that many edges before RX_ACTIVE falls. That can be before
+    // the last decoded words are out, so the drain is checked after them.
+    while (sym_edge - last_rx_in_edge < RX_IDLE - 8 - ctl_cycles_in_edges(16)) @(posedge sym_clk);
     read_register(ADDR_STATUS, last_read);
     write_register(ADDR_MODE, 32'd1);
+    wait_rx_drained();
     while (sym_edge - last_rx_in_edge < RX_IDLE + 10) @(posedge sym_clk);
     read_register(ADDR_STATUS, last_read);
     write_register(ADDR_MODE, 32'd3);
@@ -2009,7 +2065,7 @@ module thp_codec_tb;
     bit acked;
     bit follower_acked;
     for (int i = 0; i < steps; i++) begin
-      real offset = CTL_PERIOD - period + real'(i) * period / 3.0 + 0.0137 * real'(i % 5);
+      real offset = ctl_period - period + real'(i) * period / 3.0 + 0.0137 * real'(i % 5);
       logic [31:0] value = tap_word(random_range(-512, 511), random_range(-512, 511));
       int resets_before;
       if (!write) write_register(ADDR_TAP_B + 8'd1, value);
@@ -2040,7 +2096,7 @@ module thp_codec_tb;
     logic [31:0] data;
     bit acked;
     for (int i = 0; i < steps; i++) begin
-      real offset = CTL_PERIOD - period + real'(i) * period / 3.0 + 0.0137 * real'(i % 5);
+      real offset = ctl_period - period + real'(i) * period / 3.0 + 0.0137 * real'(i % 5);
       logic [31:0] value = tap_word(random_range(-512, 511), random_range(-512, 511));
       int resets_before = ctl_reset_count;
       ctl_cycle();
@@ -2312,12 +2368,19 @@ module thp_codec_tb;
     read_map(ADDR_LMS_EST, ADDR_LMS_EST + 8'(L - 1));
   endtask
 
+  // The taps and then the words and noise of the noisy run come from restarted random streams,
+  // and the run starts at a fixed block phase. Otherwise the register transfers before it, which
+  // last a fixed number of ctl_clk cycles, would move the streams by a number of draws that
+  // depends on the sym_clk period, and so would the decoding errors that the noise causes.
   task automatic test_noise();
+    restart_random(1);
     bring_up(2, 96, 1'b1, 7);
     channel_from_plan(1, 0);
     channel_noise = 36;
     payload_compare = 0;
     statistics_restart();
+    while (int'((sym_edge - e_edge) % BLOCK_LENGTH) != 0) @(posedge sym_clk);
+    restart_random(2);
     loopback_run(PATTERN_FULL, 2500);
     $display("noise run: %0d of %0d decoded words differ from the sent ones", payload_mismatches, rx_out_count);
     if (payload_mismatches == 0) fail("the noise caused no decoding differences");
@@ -2395,10 +2458,14 @@ module thp_codec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 7.518;
-    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
-    if (random_state == 0) random_state = 1;
-    // an even number of picoseconds, which keeps drive points off sym_clk rising edges
+    // whole picoseconds in each half of sym_clk, as the simulator rounds them
+    period = real'(2 * int'(period * 500.0)) / 1000.0;
+    restart_random(0);
+    // An even number of picoseconds, or an odd one where sym_clk rises at even ones (a half period
+    // of 3 ns at 6.0 ns), keeps ctl_clk edges and drive points off sym_clk rising edges.
     ctl_phase = 2.0 * real'(1500 + (seed * 2719) % 8000) / 1000.0;
+    if (int'(period * 500.0) % 2 == 0) ctl_phase += 0.001;
+    ctl_period = pick_ctl_period();
     watchdog_ns = 4.0e6;
 
     error_count = 0;
@@ -2410,6 +2477,8 @@ module thp_codec_tb;
     ctl_edges = 0;
     ctl_high_edges = 0;
     ctl_reset_count = 0;
+    sym_release_time = 0.0;
+    ctl_release_time = 0.0;
     sym_edge = 0;
     sym_high_edges = 0;
     sym_clock_hold = 0;
@@ -2591,7 +2660,8 @@ module thp_codec_tb;
       end
     join
     wait_symbol_domain();
-    $display("test %s, seed %0d, sym_clk %0.3f ns, ctl_clk phase %0.3f ns", test_name, seed, period, ctl_phase);
+    $display("test %s, seed %0d, sym_clk %0.3f ns, ctl_clk %0.3f ns at phase %0.3f ns", test_name, seed, period, ctl_period,
+             ctl_phase);
 
     case (test_name)
       "workload": test_workload();
