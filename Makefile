@@ -22,11 +22,16 @@ include eco/bench_period.mk
 include eco/masks.mk
 include flow/g150_trial.mk
 
-.PHONY: ci check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 handoff
+.PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 handoff
 
 # Everything that runs on each landing: release 1.0, the sources of the newest release (1.3), its
 # testbench at a sym_clk period of 6.666 ns and the wrap test of RX_COUNT on the 1.1 sources.
-ci: ci-signoff ci-flow equiv early rx-lost-source-checks rx-lost-bench-6.666 rx-count-wrap
+ci: ci-signoff ci-flow equiv early ci-newest rx-count-wrap
+
+# The newest release's source checks and its bench at 6.666 ns run side by side, so that CI stays
+# within 20 minutes.
+ci-newest:
+	$(MAKE) --no-print-directory -j 2 rx-lost-source-checks rx-lost-bench-6.666
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \

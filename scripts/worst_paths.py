@@ -55,6 +55,17 @@ def summary(path, report):
     ]
 
 
+def cell_lines(path):
+    """The cells of a path after its launching clock pin, in order, as lines of a few each."""
+    lines = path.splitlines()
+    arrival_at = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+    stages = [match for match in (STAGE.match(line) for line in lines[:arrival_at]) if match]
+    launch = next((index for index, m in enumerate(stages) if re.search(r"/\w*CLK$", m.group(4))), -1)
+    cells = [m.group(5).replace("sg13g2_", "") for m in stages[launch + 1:]]
+    rows = [", ".join(cells[index:index + 8]) for index in range(0, len(cells), 8)]
+    return [("  cells    " if index == 0 else "           ") + row for index, row in enumerate(rows)]
+
+
 def groups(folder, prefixes):
     print(f"# Worst path of each group in {folder}, written by scripts/worst_paths.py from the layout")
     print("# trial's group reports (the layout tool's timing, slow corner, wires as each report says).")
@@ -71,8 +82,10 @@ def groups(folder, prefixes):
             report = folder / f"{prefix}.{name}.txt"
             if not report.exists():
                 sys.exit(f"worst_paths: {report} is missing")
+            path = worst_path(report)
             print(f"\n{name}")
-            print("\n".join(summary(worst_path(report), report)))
+            print("\n".join(summary(path, report)))
+            print("\n".join(cell_lines(path)))
 
 
 def main():
