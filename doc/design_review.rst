@@ -6,8 +6,9 @@ through it. Each finding below has its failing case. The fix is in the
 specification, and the last column names the testbench run or flow run that
 covers it (bench runs are named by their ``+test=`` argument). R1 to R11 come
 from the first reading and S1 to S4 from a second one. E1 to E5 and G1 to G6
-come from the readings of the plans for releases 1.1 and 1.2, and H1 to H4
-from that of release 1.3. They have sections of their own.
+come from the readings of the plans for releases 1.1 and 1.2, H1 to H4 from
+that of release 1.3 and J1 to J5 from that of release 2.0. They have sections
+of their own.
 
 .. list-table::
    :header-rows: 1
@@ -417,5 +418,109 @@ read has no decode net of its own in the 1.2 netlist, so the read-data term
 uses the STATUS address decode with ``held_write`` inverted, since a write must
 load 0. And the nearest leaf with room to the flag at first was a leaf behind
 the LMS clock gate, so the script takes only leaves of the free-running tree.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 is planned as a 150 MHz speed grade of the 1.3 codec in the same
+slot: ``sym_clk`` at 6.666 ns, the 1.3 function, register map, ID, cycles,
+outline and pins, and new base masks. Its plan was read against the
+requirements, the sign-off command's notes on timing and frozen layouts, the
+add-compare-select and precoder RTL, the floorplan script, the functional
+constraints, the SRAM Liberty and the 1.3 records, and the 1.3 bench was run
+once at 6.666 ns. The findings are below. J1 and J2 are closed by the work
+that prepares the grade, and J3 to J5 stay open for the grade itself, with the
+figures of the timing trial (run 22) where it bears on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Sign-off passes the period of the first clock of the design description
+       to every bench run. At 6.666 ns the 1.3 bench passed 8 of its 12 runs
+       and stopped four on its own rules: ``modes`` seed 2 (the outcome of a
+       MODE write could not be predicted), ``regs+lost`` seed 4 and ``banks``
+       seed 6 (no ``ctl_clk`` edge in the wanted phase) and ``noise`` seed 8
+       (the noise caused no decoding differences). At 20 / 6.666 = 3.0003 the
+       ``ctl_clk`` edges drift by about 2 ps a cycle across the ``sym_clk``
+       period. A bench locked in that state would make the grade unpassable.
+     - serious
+     - The bench picks the ``ctl_clk`` period nearest 20 ns whose edges sweep
+       the ``sym_clk`` period, and makes every check that depended on the
+       period independent of it. No run, seed or check is removed. The grade
+       sets its period in the design description and adds no plusarg.
+     - sign-off's bench on the 1.3 copy passing all 12 runs at 6.0, 6.666,
+       7.0 and 7.518 ns (``make bench-period``), with mutants at 6.666 ns
+       catching 28 of 30 and 18 of 20 as at 7.518 ns and coverage at 100%
+       (run 23); ``make ci`` runs the 1.3 bench at 6.666 ns; the four releases
+       signed off again (run 24)
+   * - J2
+     - The 1.0 floorplan derives the die from the synthesized cell area, sizes
+       the north band from the ratio of north to receive area and places the
+       stack and the pins from the band's edge. A few hundred more cells add a
+       row to the die, and a few thousand move the band edge and with it the
+       ``tx_``, ``rx_sym_`` and ``rx_pld_`` pins, so the grade's frozen check
+       on pins and outline would fail.
+     - serious
+     - A floorplan setting takes the die, the core and every pin from a file
+       (``flow/outline_1.0.tcl``, those of 1.0 to 1.3) and sizes only the
+       regions and the stack. The north band reaches down past the lowest
+       payload-in pin, since the pins no longer follow it. Without the setting
+       the flow is unchanged.
+     - sign-off's frozen check on the trial, with pins, pin order and outline
+       kept against the 1.3 final DEF (run 22), and failing without the
+       setting (``make g150-trial-free``); the four releases' final DEFs
+       unchanged after the change (runs 21 and 24)
+   * - J3
+     - The plan described 1.3's add-compare-select as add, then compare in a
+       tree. It compares all six pairs at once and selects one-hot, so its
+       loop is two 23-bit carry chains in series and the select. The planned
+       gain and cells were counted from a structure that does not exist, and
+       a tree's decision function would differ from 1.3's ``wins`` equations
+       on unreachable metric orders.
+     - serious
+     - Each comparison's sign is formed from m_i - m_j + b_i - b_j, with the
+       12 branch-metric differences registered a stage earlier, so one carry
+       chain remains. The ``wins`` equations stay, the metric copies go to
+       four, and an added register's proof states its invariant.
+     - open for the grade. The trial met add-compare-select at 6.666 ns with
+       the unchanged 1.3 unit, +0.278 ns after the tree (run 22), so the
+       restructuring is margin, not a need, at that stage
+   * - J4
+     - With the stack fixed the receive column is about 56% full, Metal2 and
+       Metal3 were at capacity in a fifth to a third of its gcells around
+       add-compare-select in 1.0, and padding the unit overflowed by 12
+       tracks. The west strip's room lies beyond the stack.
+     - serious
+     - The unit's wiring is planned (metric buses on Metal4 and Metal5,
+       branch-metric cells south beside the column, the stack moved west if
+       needed), each choice judged by a global route at the grade's outline.
+     - open for the grade. The trial at the 1.0 outline routed globally with
+       no overflow; the receive column had Metal2 at capacity in 30.9% of its
+       gcells and Metal3 in 20.4%, as in 1.0, and overflowed first at a 10%
+       cut (run 22)
+   * - J5
+     - The plan put the spare islands before the tree. The 1.2 spares are
+       dont_touch, flops included, and a dont_touch spare flop stops the tree
+       builder.
+     - moderate
+     - The islands are placed after routing by the 1.2 scripts, or before the
+       tree with their flops free until repair is done.
+     - open for the grade: its flow log through the tree and the spare report.
+       The trial has no islands
+
+Work on J1 found two more points. Near a whole ratio of the clock periods the
+``counts`` test could take the wrong ``ctl_clk`` edge as the one that raises
+the request inside the design, so it now adds accesses in the narrow phase
+where the count of ``sym_clk`` edges in a ``ctl_clk`` period differs. And
+mutant 7 (bit 0 of the register port's ``release_count`` stuck at 0) had been
+caught only through its effect on the random stream, so the bench now checks
+the earliest ``reg_ack`` after the resets are released.
 
 No requirement was eased.

@@ -1070,3 +1070,39 @@ flops are its exceptions, as new sinks of the clock tree. ``make
 rx-lost-signoff`` runs the sign-off, then the scan flush through every chain,
 the reset check, the clock report, the route headroom report and the spare
 report with the change's list of used spares.
+
+Preparing the 150 MHz grade
+---------------------------
+
+Release 2.0 is to be a speed grade of the 1.3 codec at a ``sym_clk`` period
+of 6.666 ns in the same slot. Before it is built, the constraints, the
+floorplan and the testbench serve any period, and none of this changes
+releases 1.0 to 1.3.
+
+======================== ============ ==========================================
+setting                  default      effect
+======================== ============ ==========================================
+``SYM_CLK_PERIOD``       7.518 ns     ``sym_clk`` period of the functional
+                                      constraints
+``CROSSING_BOUND``       7.5 ns       ``set_max_delay`` of every crossing and
+                                      of the reset inputs, in both modes
+``FLOORPLAN_OUTLINE``    none         a file with the die, the core and every
+                                      signal pin; the floorplan then sizes only
+                                      the regions and the stack from the netlist
+======================== ============ ==========================================
+
+``flow/outline_1.0.tcl`` is the outline of release 1.0, which 1.1 to 1.3 keep:
+a die of 1,496.64 x 997.92 um, the core 10.08 um and 11.34 um inside it, and
+the 159 signal pins. With a given outline the north band reaches down at least
+to the row of the lowest payload-in pin, because the ``tx_`` pins must lie
+beside the band. ``scripts/outline_from_def.py`` writes such a file from a
+final DEF.
+
+The testbench takes the ``sym_clk`` period from ``+period_ns``, which sign-off
+gives from the first clock of the design description. It runs ``ctl_clk`` at
+20 ns unless the edges of the two clocks would then take more than 64 cycles
+to fall in every sixteenth of the ``sym_clk`` period, as they do near a ratio
+of small whole numbers (3.0003 at 6.666 ns, 3.3333 at 6.0 ns). It then takes
+the nearest period within 0.5% of 20 ns, in steps of 2 ps, that sweeps the
+``sym_clk`` period, which is how two asynchronous oscillators behave. The
+run's first line gives both periods and the phase.

@@ -48,6 +48,20 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
                   clean checkout
 20   9fc72de      release 1.3,     +0.253     0        +0.212 / +0.090  0          0 / 0 markers 616,185     `10_rx_lost.rst`
                   views, masks
+21   8f778a9      1.0 to 1.3       as run 19  0        as run 19        0          0             616,185     `11_g150_prep.rst`
+                  rebuilt with
+                  the settings,
+                  working build
+22   05c2acf      2.0 trial at     +0.278     0        +0.170 / +0.101  0          not run       595,236     `11_g150_prep.rst`
+                  6.666 ns, tree   (shift     (shift
+                  and global       -0.535)    -13.134)
+                  route
+23   79505f2      bench at four    n/a        n/a      n/a              n/a        n/a           n/a         `11_g150_prep.rst`
+                  periods,
+                  mutants
+24   79505f2      sign-off PASS    +0.253     0        +0.212 / +0.090  0          0 / 0 markers 616,185     `11_g150_prep.rst`
+                  1.0 to 1.3,
+                  clean checkout
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -67,3 +81,11 @@ Run 18 covers the 1.3 change and its checks on the working build, in
 separate ``--only`` runs of sign-off. Rows 19 and 20 give the figures of
 release 1.3; run 19 also signed off 1.0, 1.1 and 1.2 again on their rebuilt
 layouts.
+
+Runs 21 to 24 prepare the 150 MHz grade. Run 21 rebuilt 1.0 to 1.3 on the
+working build with the new settings left unset, and their final DEFs kept
+their checksums. Run 22 is a timing trial of the 1.3 RTL at 6.666 ns, read in
+the flow after the tree (functional figures; shift mode in parentheses) and
+never routed. Run 23 ran sign-off's bench on the 1.3 copy at four periods with
+mutants and coverage. Run 24 signed off all four releases again from a fresh
+clone without ``--record``; the figures of 1.3 are those of run 19.

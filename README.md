@@ -43,53 +43,70 @@ SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all four releases (run 19),
 (run 20), and the 1.3 views and mask list were built and checked. Nothing is
 pending.
 
+The next release, 2.0, is planned as a 150 MHz speed grade of 1.3 in the same
+slot. To prepare it, the testbench now runs at any symbol period (all twelve
+runs pass at 6.0, 6.666, 7.0 and 7.518 ns), the constraints take the period
+and the crossing bound as settings, and the floorplan can take the die, core
+and pins of 1.0 as given values (`flow/outline_1.0.tcl`). None of this moved
+a release: from a clean checkout of 79505f2, `make signoff` gave SIGNOFF PASS
+for all four releases with their final DEFs unchanged (run 24). A timing trial of the 1.3
+RTL at 6.666 ns with that outline (`make g150-trial`, run 22) met every
+functional path group after the clock tree, add-compare-select at +0.278 ns,
+with no global-route overflow; shift mode missed the reset bound by 0.535 ns
+at that stage. The trial is a measurement and not a release
+(`runs/11_g150_prep.rst`).
+
 ## Targets and results
 
 Figures are those of release 1.3 from the sign-off run from a clean checkout
-of 9fc72de (run 19, `runs/10_rx_lost.rst`), unless the row says otherwise.
+of 79505f2 (run 24, `runs/11_g150_prep.rst`, the same as in run 19 of
+`runs/10_rx_lost.rst`), unless the row says otherwise.
 Those of 1.2 are in `runs/09_spares.rst`, those of 1.1 in
 `runs/08_eco_rx_count.rst` and those of 1.0 in `runs/06_closure.rst`.
 
 | target | limit | measured | commit, run | status |
 |---|---|---|---|---|
-| symbol clock, setup at 1.08 V 125 C with 5% OCV | 7.518 ns, 0.23 ns uncertainty | +0.253 ns slack (func), +1.022 ns (shift, at `read_data[4]` through the 1.3 mux) | 9fc72de, run 19 | closed |
-| control clock | 20 ns, 0.6 ns uncertainty | met in both modes | 9fc72de, run 19 | closed |
-| hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.212 ns slow, +0.090 ns fast | 9fc72de, run 19 | closed |
-| scan shift mode | 25 MHz, 9 ns port budget | setup +4.820 ns fast, +1.022 ns slow; flush of all 8 chains passes, the two new flops included (`make scan-shift`, final netlist, 132 unused spare flops left out) | 9fc72de, run 19 | closed |
-| west, east and register ports | 3.8, 3.0 and 9 ns in and out | budgets held (sdc, clocks, slack) | 9fc72de, run 19 | closed |
-| port register skew (finding H4) | 2% of the period or 300 ps | 0.074 ns over 63 port registers, the loss register included (0.073 ns over 62 in 1.2) | 9fc72de, run 19 | closed |
-| transmit latency | at most 5 cycles | 3, on the RTL and on the final netlist (gate-level workload runs of sign-off) | 9fc72de, run 19 | closed |
-| receive latency | at most 268 cycles | 265, on the RTL and on the final netlist | 9fc72de, run 19 | closed |
-| payload throughput at 256-QAM | 931 Mb/s each way | 931.1 Mb/s each way | 9fc72de, run 19 | closed |
-| fanout of data nets | at most 20, 8 for the kit's cells | electrical check clean (worst 8) | 9fc72de, run 19 | closed |
-| outline (goal in the locked limits) | die 1,493,500 to 1,493,550 um2 | 1,496.64 x 997.92 um = 1,493,527 um2, unchanged from 1.0 | 9fc72de, run 19 | closed, frozen |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check clean | 9fc72de, run 19 | closed |
-| static IR drop | 3% per rail | 0.33% (3.93 mV), fed at the TopMetal2 crossings | 9fc72de, run 19 | closed |
-| power on the workload | recorded | 72.0 mW at the typical corner (testbench workload); the spares leak 349 nW | 9fc72de, run 19 | recorded |
-| cells | about 31,000, ceiling 62,000 | 32,400 synthesized (all three patches), 39,880 placed | 9fc72de, run 19 | closed |
+| symbol clock, setup at 1.08 V 125 C with 5% OCV | 7.518 ns, 0.23 ns uncertainty | +0.253 ns slack (func), +1.022 ns (shift, at `read_data[4]` through the 1.3 mux) | 79505f2, run 24 | closed |
+| control clock | 20 ns, 0.6 ns uncertainty | met in both modes | 79505f2, run 24 | closed |
+| hold, slow and fast corners, both modes | 0.05 ns uncertainty | +0.212 ns slow, +0.090 ns fast | 79505f2, run 24 | closed |
+| scan shift mode | 25 MHz, 9 ns port budget | setup +4.820 ns fast, +1.022 ns slow; flush of all 8 chains passes, the two new flops included (`make scan-shift`, final netlist, 132 unused spare flops left out) | 79505f2, run 24 | closed |
+| west, east and register ports | 3.8, 3.0 and 9 ns in and out | budgets held (sdc, clocks, slack) | 79505f2, run 24 | closed |
+| port register skew (finding H4) | 2% of the period or 300 ps | 0.074 ns over 63 port registers, the loss register included (0.073 ns over 62 in 1.2) | 79505f2, run 24 | closed |
+| transmit latency | at most 5 cycles | 3, on the RTL and on the final netlist (gate-level workload runs of sign-off) | 79505f2, run 24 | closed |
+| receive latency | at most 268 cycles | 265, on the RTL and on the final netlist | 79505f2, run 24 | closed |
+| payload throughput at 256-QAM | 931 Mb/s each way | 931.1 Mb/s each way | 79505f2, run 24 | closed |
+| fanout of data nets | at most 20, 8 for the kit's cells | electrical check clean (worst 8) | 79505f2, run 24 | closed |
+| outline (goal in the locked limits) | die 1,493,500 to 1,493,550 um2 | 1,496.64 x 997.92 um = 1,493,527 um2, unchanged from 1.0 | 79505f2, run 24 | closed, frozen |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check clean | 79505f2, run 24 | closed |
+| static IR drop | 3% per rail | 0.33% (3.93 mV), fed at the TopMetal2 crossings | 79505f2, run 24 | closed |
+| power on the workload | recorded | 72.0 mW at the typical corner (testbench workload); the spares leak 349 nW | 79505f2, run 24 | recorded |
+| cells | about 31,000, ceiling 62,000 | 32,400 synthesized (all three patches), 39,880 placed | 79505f2, run 24 | closed |
 | tap count | 4 to 8 from trial synthesis | 5 | 69d4d17, run 01 | closed |
-| DRC and LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | 9fc72de, run 19 | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 9fc72de, run 19 | closed |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 9fc72de, run 19 | closed |
-| equivalence, netlist to RTL | proved | sign-off `equiv` proves the 1.3 netlist, spare flops under their spare names, against the RTL with all three patches synthesized; sign-off `rtl` rests on random cycles for 39 of 13,621 points | 9fc72de, run 19 | closed, see below |
-| four-state reset | no control output unknown after reset | passes on the synthesized and final netlists (`make reset-xcheck`) | 9fc72de, run 19 | closed |
-| SRAM input hold (finding R10) | 0.1 ns margin at both corners | 0.121 ns worst (fast corner), `make clock-report` | 9fc72de, run 19 | closed |
-| 1.2 ECO: frozen 1.1 layout | no 1.1 cell moved; pins, pin order, outline, clock tree kept | frozen check passes on the rebuilt 1.2 layout: 0 cells moved or resized; the two removed version cells and the spare flops (new sinks to the check) excepted (finding G6) | 9fc72de, run 19 (1.2 sign-off) | closed |
-| 1.2 ECO: cells added (goal) | at most 2,000 | 1,625 by sign-off's count (1,767 with the unconnected diodes and ties) | 9fc72de, run 19 (1.2 sign-off) | closed |
-| 1.2 ECO: nets rerouted (goal) | at most 1,000 | 794 | 9fc72de, run 19 (1.2 sign-off) | closed |
-| ID version from revision ties (finding G5) | ID 0x54480405 in 1.3 (0x54480305 in 1.2), read-data bits 15..8 repaired in 1.2 | 0x54480405 read on the RTL and the final netlist (sign-off bench and gate simulation), bits 0 to 2 moved to their other ties; the 1.2 read-data endpoints +1.208 ns setup and +0.326 ns hold before and after its repair round | 9fc72de, run 19 | closed |
-| spare coverage (finding G3) | every cell within 150 um of an island of its own region | worst 144.4 um (receive), 67 islands, regions taken from the database (`make spare-report`); fails with the south islands removed | 9fc72de, run 19 | closed |
-| spare ties and outputs | inputs tied, at most 8 loads a tie, outputs open, dont_touch, except the spares a change lists as used | spare report passes on 1,742 spare and tie cells, 11 of them used by 1.3 and listed with their functions; fails on four bad copies (`make spare-report-bad`) | 9fc72de, run 19 | closed |
-| spare flops off the chains (finding G4) | tracers leave out only tied spares | 132 left out on 1.3, 134 on 1.2; a plain or loaded unchained flop fails both checks | 9fc72de, run 19 | closed |
+| DRC and LVS | no marker | 0 markers, LVS clean (SRAMs as black boxes) | 79505f2, run 24 | closed |
+| coverage | 90% of lines and branches | 100% and 100% | 79505f2, run 24 | closed |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (27 of 30 in runs where one equivalence proof times out) | 79505f2, run 24 | closed |
+| equivalence, netlist to RTL | proved | sign-off `equiv` proves the 1.3 netlist, spare flops under their spare names, against the RTL with all three patches synthesized; sign-off `rtl` rests on random cycles for 39 of 13,621 points | 79505f2, run 24 | closed, see below |
+| four-state reset | no control output unknown after reset | passes on the synthesized and final netlists (`make reset-xcheck`) | 79505f2, run 24 | closed |
+| SRAM input hold (finding R10) | 0.1 ns margin at both corners | 0.121 ns worst (fast corner), `make clock-report` | 79505f2, run 24 | closed |
+| 1.2 ECO: frozen 1.1 layout | no 1.1 cell moved; pins, pin order, outline, clock tree kept | frozen check passes on the rebuilt 1.2 layout: 0 cells moved or resized; the two removed version cells and the spare flops (new sinks to the check) excepted (finding G6) | 79505f2, run 24 (1.2 sign-off) | closed |
+| 1.2 ECO: cells added (goal) | at most 2,000 | 1,625 by sign-off's count (1,767 with the unconnected diodes and ties) | 79505f2, run 24 (1.2 sign-off) | closed |
+| 1.2 ECO: nets rerouted (goal) | at most 1,000 | 794 | 79505f2, run 24 (1.2 sign-off) | closed |
+| ID version from revision ties (finding G5) | ID 0x54480405 in 1.3 (0x54480305 in 1.2), read-data bits 15..8 repaired in 1.2 | 0x54480405 read on the RTL and the final netlist (sign-off bench and gate simulation), bits 0 to 2 moved to their other ties; the 1.2 read-data endpoints +1.208 ns setup and +0.326 ns hold before and after its repair round | 79505f2, run 24 | closed |
+| spare coverage (finding G3) | every cell within 150 um of an island of its own region | worst 144.4 um (receive), 67 islands, regions taken from the database (`make spare-report`); fails with the south islands removed | 79505f2, run 24 | closed |
+| spare ties and outputs | inputs tied, at most 8 loads a tie, outputs open, dont_touch, except the spares a change lists as used | spare report passes on 1,742 spare and tie cells, 11 of them used by 1.3 and listed with their functions; fails on four bad copies (`make spare-report-bad`) | 79505f2, run 24 | closed |
+| spare flops off the chains (finding G4) | tracers leave out only tied spares | 132 left out on 1.3, 134 on 1.2; a plain or loaded unchained flop fails both checks | 79505f2, run 24 | closed |
 | metal-only rehearsal (findings G1, G2, H2) | no cell added, no router, antenna or hold violation; frozen base layers | passes with one named cut: spare flop clocked through its island's buffer and put into a scan link, 300 um route, version bit moved; hold +0.142 ns on the new paths; frozen, routing and antenna checks pass (`make metal-rehearsal`); an unlisted cut stops the change (`make metal-cut-bad`) | 50c8147, run 18 | closed |
-| RX_LOST flag (findings H1, H3) | every symbol counted or lost, exactly one; W1C by 0x10; the loss wins; cycles as the interface gives | testbench `lost` passes on the RTL and, in sign-off's gate simulation, on the final netlist; eight wrong RTL variants fail it | 9fc72de, run 19 | closed |
-| 1.3: metal only on the 1.2 layout | no cell added, removed, moved or resized; base layers, pins, pin order, outline, clock tree kept | 89,843 cells before and after; frozen check passes with base layers kept, the two used spare flops excepted as new clock sinks; sign-off counts the three moved version ties as 3 added and 3 removed | 9fc72de, run 19 | closed |
-| 1.3: cells added (goal) | at most 5 | 3 | 9fc72de, run 19 | closed |
-| 1.3: nets rerouted (goal) | at most 60 | 41 | 9fc72de, run 19 | closed |
-| 1.3: named cuts (finding H2) | only listed ordinary pins move | 3 listed and made (`read_data[4]` D, two SCD pins), each reported | 9fc72de, run 19 | closed |
+| RX_LOST flag (findings H1, H3) | every symbol counted or lost, exactly one; W1C by 0x10; the loss wins; cycles as the interface gives | testbench `lost` passes on the RTL and, in sign-off's gate simulation, on the final netlist; eight wrong RTL variants fail it | 79505f2, run 24 | closed |
+| 1.3: metal only on the 1.2 layout | no cell added, removed, moved or resized; base layers, pins, pin order, outline, clock tree kept | 89,843 cells before and after; frozen check passes with base layers kept, the two used spare flops excepted as new clock sinks; sign-off counts the three moved version ties as 3 added and 3 removed | 79505f2, run 24 | closed |
+| 1.3: cells added (goal) | at most 5 | 3 | 79505f2, run 24 | closed |
+| 1.3: nets rerouted (goal) | at most 60 | 41 | 79505f2, run 24 | closed |
+| 1.3: named cuts (finding H2) | only listed ordinary pins move | 3 listed and made (`read_data[4]` D, two SCD pins), each reported | 79505f2, run 24 | closed |
 | 1.3: new and changed nets | kit's slew, capacitance and fanout limits, fanout cap | 0 over in the change's check and in sign-off's electrical check; longest new route 544 um, antenna ratio 14.2 of 200, no diode | 9fc72de, runs 18 and 19 | closed |
-| 1.3: scan chains | within one flop of each other, both flops on chains | 565 to 566 flops on the `sym_clk` chains; flush passes | 9fc72de, run 19 | closed |
+| 1.3: scan chains | within one flop of each other, both flops on chains | 565 to 566 flops on the `sym_clk` chains; flush passes | 79505f2, run 24 | closed |
 | 1.3: masks that change | no base layer | Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; every other layer the same (`make mask-list`, layer-by-layer comparison of the 1.2 and 1.3 GDS) | 9fc72de, run 20 | closed |
+| testbench at any symbol period (finding J1) | all runs pass from 6.0 to 7.6 ns, no check removed; mutants at 6.666 ns at least as at 7.518 | 12 of 12 runs on the 1.3 copy at 6.0, 6.666, 7.0 and 7.518 ns (1,166.7, 1,050.1, 1,000.0 and 931.1 Mb/s, latencies 3 and 265); mutants 28 of 30 and 18 of 20 at both periods, coverage 100% (`make bench-period`) | 79505f2, run 23 | closed |
+| given outline for the floorplan (finding J2) | die, core and pins of 1.0 kept; 1.0 to 1.3 unchanged without it | trial at 6.666 ns keeps pins, pin order and outline against the 1.3 DEF (sign-off's frozen check); without the setting the die grows to 1,508.16 x 1,005.48 um and 138 pins move; the four final DEFs keep their checksums | 05c2acf, run 22; 79505f2, run 24 | closed |
+| 2.0 timing trial, 1.3 RTL at 6.666 ns (findings J3, J4) | a measurement: deficit of each path group after the tree | every functional group met at the slow corner after the tree: first-tap loop +0.451, R2 update +0.571, add-compare-select +0.278, SRAM read +0.771, LMS +0.352, the rest +0.425 ns; shift-mode reset bound -0.535 ns on 46 endpoints; global-route overflow 0; power estimate about 81.4 mW | 05c2acf, run 22 | measured; the grade is open |
 | hand-off views | agree with sign-off's port timing | within 12 ps at every port group, mode and corner for 1.3 (and for 1.2 in run 17); the check allows 20 ps (`make handoff`); netlist and GDS contain the spares | 9fc72de, run 20 | closed |
 
 What is closed: every target above. What stays open, with its reason in the
@@ -123,6 +140,18 @@ run records:
   band and the receive column, about the same after each ECO.
 - The hand-off views' check compares port groups, not every port, and leaves
   out the resets and the typical corner.
+- The 2.0 trial went no further than global route. Its slacks are the layout
+  tool's, with placement or global-route wires, and its power is an estimate
+  of the project's own, read 2.8% high against sign-off on 1.3. In shift mode
+  the reset bound of 6.666 ns misses by 0.535 ns after the tree, through a
+  chain of 35 slew buffers that the route stage's repair shortened in 1.0.
+  Findings J3 to J5 stay open for the grade.
+- The mutant count rests on sign-off proving one draw equivalent within its
+  time limit; on a loaded machine it showed 27 of 30 once, still above the
+  limit of 26. The noise run now gives the same 8 decoding differences at
+  every period, from one fixed set of draws. The 1.0 to 1.2 benches were not
+  run at 6.666 ns, and the RX_COUNT wrap bench still assumes a 20 ns
+  `ctl_clk`, which holds at 7.518 ns, the only period it runs at.
 
 ## Releases
 
@@ -150,7 +179,8 @@ test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off checks of the sources (lock, design, testbench, mutants,
 coverage) for release 1.0 and for the copy of the newest release, 1.3, the
-RX_COUNT wrap test on the 1.1 copy, the flow through placement with its
+1.3 copy's testbench at a symbol period of 6.666 ns, the RX_COUNT wrap test on
+the 1.1 copy, the flow through placement with its
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off of the constraints on the placed design. The
 source checks of the 1.1 and 1.2 copies are left to `make signoff`, which runs
@@ -176,6 +206,11 @@ them on every release, so that CI stays within 20 minutes. Other targets:
 | `make sim`, `make unit` | testbench runs and the precoder unit test in the simulator |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain and four-state reset check on netlists |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make bench-period BENCH_PERIOD=6.666` | sign-off's bench on the 1.3 copy with `sym_clk` at the given period (`BENCH_CHECKS=bench,mutants,coverage` for more) |
+| `make g150-trial` | the 1.3 sources synthesized and laid out at 6.666 ns with the 1.0 outline through the tree, global-route headroom, setup by path group, the frozen check of pins and outline (`build/g150_trial`) |
+| `make g150-trial-free`, `make g150-control` | the trial placed without the given outline, whose frozen check must fail; the 7.518 ns netlist laid out at 6.666 ns |
+| `make power-estimate` | the project's own power estimate of a checkpoint on the workload (`POWER_CHECKPOINT`, `POWER_PERIOD`, `POWER_SOURCES`) |
+| `make g150-outline` | `flow/outline_1.0.tcl` written again from the 1.0 final DEF |
 
 `build/` holds everything that is built. The documents are in `doc/`: the
 specification, the interface description, the design review findings and the
