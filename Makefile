@@ -21,17 +21,18 @@ include eco/rx_lost.mk
 include eco/bench_period.mk
 include eco/masks.mk
 include flow/g150_trial.mk
+include grade/g150.mk
 
-.PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 handoff
+.PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-2.0 handoff
 
-# Everything that runs on each landing: release 1.0, the sources of the newest release (1.3), its
-# testbench at a sym_clk period of 6.666 ns and the wrap test of RX_COUNT on the 1.1 sources.
+# Everything that runs on each landing: release 1.0, the sources of 1.3, those of the 150 MHz
+# grade (2.0) and the wrap test of RX_COUNT on the 1.1 sources.
 ci: ci-signoff ci-flow equiv early ci-newest rx-count-wrap
 
-# The newest release's source checks and its bench at 6.666 ns run side by side, so that CI stays
-# within 20 minutes.
+# The source checks of 1.3 and of the grade (its RTL identity with 1.3 and the bench at 6.666 ns)
+# run side by side, so that CI stays within 20 minutes.
 ci-newest:
-	$(MAKE) --no-print-directory -j 2 rx-lost-source-checks rx-lost-bench-6.666
+	$(MAKE) --no-print-directory -j 2 rx-lost-source-checks g150-source-checks
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
@@ -57,13 +58,15 @@ unit: precoder-unit
 # trees with sign-off's parasitics, and the global-route headroom after the tree. Then the 1.1
 # ECO on that layout, its sign-off and the same checks, the 1.2 ECO on the 1.1 layout, its
 # sign-off, the same checks and the spare report (eco/eco.mk), and the metal-only change of 1.3
-# on the 1.2 layout with its sign-off and the same checks (eco/rx_lost.mk).
+# on the 1.2 layout with its sign-off and the same checks (eco/rx_lost.mk). Last, the 150 MHz
+# grade (2.0), laid out afresh, its sign-off and the same checks (grade/g150.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: signoff-1.0
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory spares-signoff
 	$(MAKE) --no-print-directory rx-lost-signoff
+	$(MAKE) --no-print-directory g150-signoff
 
 signoff-1.0: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
@@ -71,7 +74,11 @@ signoff-1.0: gds
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics
 	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
 
-# The release bars on the same build, once sign-off has passed: release 1.3, or an earlier one
+# The release bars on the same build, once sign-off has passed: release 1.3, or an earlier one, or
+# the grade (release-2.0)
+release-2.0:
+	signoff run $(G150_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_2.0
+
 release:
 	signoff run $(RX_LOST_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
 

@@ -6,6 +6,10 @@ open_stage scan_stitch
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 
+if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
+  source [file join [file dirname [info script]] reset_tree.tcl]
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -6,7 +6,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set results $build/results
 file mkdir $results
 
-open_stage route
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
 global_connect
 check_placement -verbose
 

@@ -18,10 +18,11 @@ FINAL_DEF := $(FLOW_BUILD)/results/final.def
 FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FLOOR_CHECK := scripts/check_floorplan.tcl
 
-# Settings of a speed grade (SYM_CLK_PERIOD and CROSSING_BOUND, read by the constraints) and a given
-# outline (FLOORPLAN_OUTLINE, read by the floorplan). Release 1.0 sets none of them.
+# Settings of a speed grade (SYM_CLK_PERIOD and CROSSING_BOUND, read by the constraints), a given
+# outline (FLOORPLAN_OUTLINE, read by the floorplan) and planned reset trees (RESET_TREE_FANOUT,
+# read by detailed placement). Release 1.0 sets none of them.
 FLOW_SETTINGS = $(strip $(if $(SYM_CLK_PERIOD),period $(SYM_CLK_PERIOD)) $(if $(CROSSING_BOUND),crossing $(CROSSING_BOUND)) \
-  $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)))
+  $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)) $(if $(RESET_TREE_FANOUT),reset tree $(RESET_TREE_FANOUT)))
 
 # $(call run_stage,NAME,INPUTS,OUTPUT,COMMAND). A stage runs again only when the hash of its input
 # files, the tool versions and the settings differs from the one stored by its last good run, or
@@ -68,7 +69,7 @@ scan_stitch: global_place
 	$(call run_stage,scan_stitch,$(FLOW_BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_BUILD)/scan_stitch.odb,$(call layout,flow/scan_stitch.tcl,$(FLOW_LOGS)/scan_stitch.log))
 
 detail_place: scan_stitch
-	$(call run_stage,place,$(FLOW_BUILD)/scan_stitch.odb $(FUNC_SDC) flow/detail_place.tcl $(FLOW_COMMON),$(PLACED_DEF),$(call layout,flow/detail_place.tcl,$(FLOW_LOGS)/place.log))
+	$(call run_stage,place,$(FLOW_BUILD)/scan_stitch.odb $(FUNC_SDC) flow/detail_place.tcl flow/reset_tree.tcl $(FLOW_COMMON),$(PLACED_DEF),$(call layout,flow/detail_place.tcl,$(FLOW_LOGS)/place.log))
 
 place: detail_place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-check flow-picture flow-record CHECKPOINT=place

@@ -34,13 +34,14 @@ g150-trial-stages: detail_place
 	$(MAKE) --no-print-directory g150-trial-groups GROUP_STAGE=cts GROUP_PARASITICS=placement GROUP_MODE=shift
 	$(MAKE) --no-print-directory g150-trial-frozen
 
-# Setup by path group at the slow corner, with the worst path of each group and cells by unit
+# Setup by path group at the slow corner, with the worst path of each group and cells by unit;
+# GROUP_PARASITICS=extracted with GROUP_SPEF_DIR reads sign-off's extraction of a routed checkpoint
 GROUP_STAGE ?= cts
 GROUP_PARASITICS ?= placement
 GROUP_MODE ?= func
 GROUP_NAME = $(GROUP_STAGE)_$(GROUP_PARASITICS)_$(GROUP_MODE)
 g150-trial-groups:
-	$(call run_stage,groups_$(GROUP_NAME),$(FLOW_BUILD)/$(GROUP_STAGE).odb $(FUNC_SDC) $(SHIFT_SDC) scripts/group_report.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt,GROUP_STAGE=$(GROUP_STAGE) GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_MODE=$(GROUP_MODE) $(call layout,scripts/group_report.tcl,$(FLOW_LOGS)/groups_$(GROUP_NAME).log))
+	$(call run_stage,groups_$(GROUP_NAME),$(FLOW_BUILD)/$(GROUP_STAGE).odb $(FUNC_SDC) $(SHIFT_SDC) scripts/group_report.tcl $(FLOW_COMMON) $(if $(GROUP_SPEF_DIR),$(GROUP_SPEF_DIR)/slow_1p08V_125C.spef),$(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt,GROUP_STAGE=$(GROUP_STAGE) GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_MODE=$(GROUP_MODE) $(call layout,scripts/group_report.tcl,$(FLOW_LOGS)/groups_$(GROUP_NAME).log))
 	@cat $(FLOW_REPORTS)/$(GROUP_NAME)_groups.txt
 
 # A control: the same layout at 6.666 ns from the netlist synthesized at 7.518 ns, as 1.3 was,

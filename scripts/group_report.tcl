@@ -15,7 +15,8 @@ if {$stage ne "place"} {
 }
 read_constraints [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
 
-# Wires from placement, or from a global route with the flow's adjustments. Nothing is saved.
+# Wires from placement, from a global route with the flow's adjustments, or sign-off's extraction
+# of a routed checkpoint (GROUP_SPEF_DIR). Nothing is saved.
 switch $parasitics {
   placement {
     estimate_parasitics -placement
@@ -25,8 +26,16 @@ switch $parasitics {
     lassign [route_globally $build/reports/${stage}_groups_congestion.txt -allow_congestion] edges tracks
     estimate_parasitics -global_routing
   }
+  extracted {
+    set spef [file join $::env(GROUP_SPEF_DIR) slow_1p08V_125C.spef]
+    if {![file exists $spef]} { error "no parasitics of the slow corner: $spef" }
+    utl::teeStringBegin
+    read_spef $spef
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $log line]} { error "$spef does not fit the checkpoint: $line" }
+  }
   default {
-    error "GROUP_PARASITICS must be placement or global_route, not $parasitics"
+    error "GROUP_PARASITICS must be placement, global_route or extracted, not $parasitics"
   }
 }
 

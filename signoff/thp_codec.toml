@@ -1,4 +1,4 @@
-include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml"]
+include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml", "signoff/thp_codec.modes.toml"]
 design = "design.json"
 
 [files]
