@@ -83,7 +83,7 @@ SPARES_SOURCES := $(SPARES_BUILD)/src
 SPARES_DESIGN := $(SPARES_SOURCES)/design.json
 SPARES_CONFIG := signoff/thp_codec_spares.toml
 SPARES_SIGNOFF := $(SIGNOFF_OUT)/spares
-SPARES_SCRIPTS := eco/spares_place.tcl eco/eco_lib.tcl eco/spare_plan.py eco/spef_without.py $(FLOW_COMMON)
+SPARES_SCRIPTS := eco/spares_place.tcl eco/island_lib.tcl eco/eco_lib.tcl eco/spare_plan.py eco/spef_without.py $(FLOW_COMMON)
 
 # Sign-off's extraction of the 1.1 layout, which the repair round of 1.2 reads.
 ECO_PARASITICS := $(SIGNOFF_OUT)/eco_base/parasitics

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare island sites for release 1.2. Usage: spare_plan.py LAYOUT_DUMP ISLANDS"""
+"""Spare island sites of a routed layout (release 1.2 and the 2.0 grade). Usage: spare_plan.py LAYOUT_DUMP ISLANDS"""
 import collections
 import sys
 

@@ -10,6 +10,12 @@ if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
   source [file join [file dirname [info script]] reset_tree.tcl]
 }
 
+# Repair would merge the revision ties into neighbouring ties, and the version bits are set by
+# choosing one tie of each pair, so they are held.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_reg_file.u_revision.*} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 estimate_parasitics -placement
 repair_design
 
