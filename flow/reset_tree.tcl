@@ -62,7 +62,7 @@ foreach root $roots {
     foreach group [split_by_place $entries [expr {$level == 1 ? $reset_fanout : $reset_branching}]] {
       set name reset_tree_${root_name}_${level}_[incr index]
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

@@ -16,7 +16,7 @@ G150_RESET_FANOUT := 8
 G150_SETTINGS = FLOW_BUILD=$(G150_BUILD) SYM_CLK_PERIOD=$(G150_PERIOD) CROSSING_BOUND=$(G150_PERIOD) \
   FLOORPLAN_OUTLINE=flow/outline_1.0.tcl RESET_TREE_FANOUT=$(G150_RESET_FANOUT)
 
-.PHONY: g150 g150-sources g150-stages g150-rtl-check g150-rtl-check-bad g150-source-checks g150-signoff g150-own-checks g150-power g150-groups
+.PHONY: g150 g150-sources g150-stages g150-rtl-check g150-rtl-check-bad g150-source-checks g150-signoff g150-own-checks g150-power g150-groups g150-reset-trees g150-reset-trees-bad
 
 g150: g150-sources
 	$(MAKE) --no-print-directory g150-stages $(G150_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(G150_DESIGN))"
@@ -83,6 +83,24 @@ g150-own-checks:
 	$(MAKE) --no-print-directory route-margin FLOW_BUILD=$(G150_BUILD) MARGIN_STAGE=final $(G150_EXPORTS)
 	$(MAKE) --no-print-directory g150-spare-report
 	$(MAKE) --no-print-directory g150-groups
+	$(MAKE) --no-print-directory g150-reset-trees
+
+# The reset trees of the final layout in shift mode, with sign-off's extraction
+RESET_TREE_REPORT = $(G150_BUILD)/reports/reset_trees.txt
+g150-reset-trees:
+	@mkdir -p $(dir $(RESET_TREE_REPORT))
+	RESET_CHECKPOINT=$(G150_BUILD)/final.odb RESET_SPEF_DIR=$(G150_SIGNOFF)/parasitics RESET_REPORT=$(RESET_TREE_REPORT) \
+	  FLOW_BUILD=$(G150_BUILD) $(G150_EXPORTS) $(call layout,scripts/reset_tree_report.tcl,$(G150_BUILD)/logs/reset_trees.log) \
+	  || { tail -n 5 $(G150_BUILD)/logs/reset_trees.log; echo "g150-reset-trees: failed"; exit 1; }
+
+# Release 1.3 has no planned reset tree, so the report must fail on it.
+g150-reset-trees-bad:
+	@mkdir -p build/reset_trees_bad
+	@if RESET_CHECKPOINT=$(RX_LOST_BUILD)/final.odb RESET_SPEF_DIR=$(G150_SIGNOFF)/parasitics RESET_REPORT=build/reset_trees_bad/report.txt \
+	  FLOW_BUILD=build/reset_trees_bad $(call layout,scripts/reset_tree_report.tcl,build/reset_trees_bad/log.txt); then \
+	  echo "g150-reset-trees-bad: the report passed on a layout without reset trees"; exit 1; fi
+	@grep -h 'no reset tree' build/reset_trees_bad/log.txt
+	@echo "g150-reset-trees-bad: the report fails without reset trees, as it must"
 
 # Setup by path group on the final layout with sign-off's extraction at the slow corner
 g150-groups:
