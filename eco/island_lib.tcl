@@ -145,9 +145,15 @@ proc slot_cells {units point half_x half_y name} {
     set fills [window_fill $point [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}] $region]
     set places [slot_units $units $point [free_stretches $fills]]
     if {[llength $places]} break
+    # Past 200 x 80 um the window grows on for the scattered free sites of a fresh layout. The
+    # coverage check after placement still holds each island to its reach.
     if {$half_x < 100} {
       set half_x [expr {$half_x + 10}]
     } elseif {$half_y < 40} {
+      set half_y [expr {$half_y + 5}]
+    } elseif {$half_x < 150} {
+      set half_x [expr {$half_x + 10}]
+    } elseif {$half_y < 60} {
       set half_y [expr {$half_y + 5}]
     } else {
       error "$name does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"

@@ -10,11 +10,6 @@ set report [open $build/reports/islands.txt w]
 open_eco
 source [file join $eco_dir island_lib.tcl]
 
-# An overflow marker that the route stage's last repair left in the database would land in this
-# stage's congestion report, so the old global-route markers go first.
-set old_markers [$block findMarkerCategory "Global route"]
-if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
-
 # Revision pairs. The placer puts the idle tie of each pair anywhere, since it drives nothing, so
 # both ties of a pair go side by side next to the gate that the active one feeds. A later metal
 # change can then swap them with short wires.

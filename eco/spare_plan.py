@@ -91,6 +91,14 @@ def plan(region, points, rows, need):
     while open_cells.any():
         gain = numpy.where(free_sites, reach[:, open_cells].sum(axis=1), -1)
         best = int(numpy.argmax(gain - sites[:, 2] / 1e3))
+        if gain[best] <= 0 and chosen:
+            # The sites that the chosen islands keep clear can be the only ones within the
+            # planning reach of the last cells. Those within the full reach of a chosen island are
+            # left to it, and the coverage check after placement has the last word.
+            near = numpy.abs(sites[chosen, None, 0] - points[None, :, 0]) + numpy.abs(sites[chosen, None, 1] - points[None, :, 1])
+            if (near[:, open_cells] <= REACH).any(axis=0).all():
+                print(f"spare plan: {region:8s} {int(open_cells.sum()):6d} cells left to islands within {REACH:.0f} um")
+                break
         if gain[best] <= 0:
             sys.exit(f"spare_plan: {int(open_cells.sum())} cells of {region} lie beyond every site")
         chosen.append(best)
@@ -98,9 +106,10 @@ def plan(region, points, rows, need):
         free_sites &= apart(sites, best)
 
     # islands that the others make redundant go again, the least useful first
+    counted = reach[chosen].any(axis=0)
     for index in sorted(chosen, key=lambda site: reach[site].sum()):
         others = [site for site in chosen if site != index]
-        if others and reach[others].any(axis=0).all():
+        if others and reach[others][:, counted].any(axis=0).all():
             chosen = others
     # two islands give way to one where a single site covers what only they covered
     merging = True
@@ -109,7 +118,7 @@ def plan(region, points, rows, need):
         for first in range(len(chosen)):
             for second in range(first + 1, len(chosen)):
                 rest = [site for index, site in enumerate(chosen) if index not in (first, second)]
-                left = ~reach[rest].any(axis=0) if rest else numpy.ones(len(points), dtype=bool)
+                left = (~reach[rest].any(axis=0) if rest else numpy.ones(len(points), dtype=bool)) & counted
                 allowed = numpy.ones(len(sites), dtype=bool)
                 for site in rest:
                     allowed &= apart(sites, site)

@@ -42,6 +42,9 @@ proc tool_options {name} {
 # The congestion report is written only where the route overflows, so an old one is removed first.
 proc route_globally {report args} {
   file delete -force $report
+  # A route without overflow keeps the markers of an earlier one and writes them to its report.
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
   utl::teeStringBegin
   global_route -congestion_report_file $report {*}$args
   set log [utl::teeStringEnd]

@@ -6,8 +6,12 @@ open_stage scan_stitch
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 
-if {[info exists ::env(RESET_TREE_FANOUT)] && $::env(RESET_TREE_FANOUT) ne ""} {
+# Reset trees are found before repair and built after it. Repair would rebuffer a tree across the
+# block, and nets held against it change how it treats tie cells.
+set reset_fanout [expr {[info exists ::env(RESET_TREE_FANOUT)] ? $::env(RESET_TREE_FANOUT) : ""}]
+if {$reset_fanout ne ""} {
   source [file join [file dirname [info script]] reset_tree.tcl]
+  set reset_roots [reset_roots $reset_fanout]
 }
 
 # Repair would merge the revision ties into neighbouring ties, and the version bits are set by
@@ -18,6 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 estimate_parasitics -placement
 repair_design
+if {$reset_fanout ne ""} {
+  build_reset_trees $reset_roots $reset_fanout
+}
 
 join_regions
 detailed_placement
