@@ -22,6 +22,7 @@ include eco/bench_period.mk
 include eco/masks.mk
 include flow/g150_trial.mk
 include grade/g150.mk
+include grade/g150_checks.mk
 
 .PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-2.0 handoff
 
@@ -92,8 +93,10 @@ release-1.0:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_1.0
 
 # Views for the chip of release 1.3 from its layout and sign-off run, into build/handoff/1.3;
-# HANDOFF_RELEASE=1.2 or 1.1 gives those of that release into build/handoff/1.2 or 1.1, and 1.0
-# those of 1.0 into build/handoff. For 1.3 the list of masks that change from 1.2 goes with them.
+# HANDOFF_RELEASE=1.2 or 1.1 gives those of that release into build/handoff/1.2 or 1.1, 1.0
+# those of 1.0 into build/handoff, and 2.0 those of the grade into build/handoff/2.0 with its
+# mask list against 1.3 and the check of its LEF pins. For 1.3 the list of masks that change from
+# 1.2 goes with them.
 HANDOFF_RELEASE ?= 1.3
 handoff:
 ifeq ($(HANDOFF_RELEASE),1.0)
@@ -104,6 +107,8 @@ else ifeq ($(HANDOFF_RELEASE),1.1)
 else ifeq ($(HANDOFF_RELEASE),1.2)
 	$(MAKE) --no-print-directory spares
 	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(SPARES_BUILD) HANDOFF_BUILD=build/handoff/1.2 SIGNOFF_RUN=$(SPARES_SIGNOFF)
+else ifeq ($(HANDOFF_RELEASE),2.0)
+	$(MAKE) --no-print-directory g150-handoff
 else
 	$(MAKE) --no-print-directory rx-lost
 	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(RX_LOST_BUILD) HANDOFF_BUILD=build/handoff/1.3 SIGNOFF_RUN=$(RX_LOST_SIGNOFF)

@@ -8,6 +8,8 @@ MASK_REPORT ?= $(MASK_BUILD)/mask_list.txt
 MASK_THREADS ?= 4
 MASK_TIME_LIMIT ?= 900
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# --new-layout for a release laid out afresh, whose masks are all new
+MASK_OPTIONS ?=
 MASK_BAD_FROM = $(ECO_BUILD)/results/final.gds
 MASK_BAD_TO = $(SPARES_BUILD)/results/final.gds
 MASK_BAD := $(MASK_BUILD)/bad
@@ -20,7 +22,7 @@ define mask_list
 	@mkdir -p $(dir $(3))
 	@rm -f $(3)
 	@timeout $(MASK_TIME_LIMIT) $(MASK_PYTHON) scripts/mask_diff.py $(1) $(2) --report $(3) \
-	  --threads $(MASK_THREADS) > $(basename $(3)).log 2>&1; status=$$?; \
+	  --threads $(MASK_THREADS) $(MASK_OPTIONS) > $(basename $(3)).log 2>&1; status=$$?; \
 	if ! grep -q '^mask list: \(PASS\|FAIL\)' $(3) 2>/dev/null; then \
 	  tail -n 5 $(basename $(3)).log; \
 	  echo "mask list: FAIL the comparison ended with status $$status and no verdict (log $(basename $(3)).log)" >> $(3); \

@@ -1,4 +1,4 @@
-# Rehearsal of a metal-only change on a copy of the routed release 1.2 database
+# Rehearsal of a metal-only change on a copy of a routed database with spare islands
 
 source [file join [file dirname [info script]] metal_edit.tcl]
 
@@ -6,6 +6,7 @@ set hold_target 0.1
 set long_route_um 300
 set long_route_tolerance_um 25
 set long_route_setup_least 1.5
+set scan_detour_um 1000
 set version_bit [expr {[info exists ::env(METAL_VERSION_BIT)] ? $::env(METAL_VERSION_BIT) : 0}]
 
 metal_open start $build/reports/metal_edit.txt
@@ -76,9 +77,17 @@ if {$hold < $hold_target} {
 }
 
 # 2. A named cut: the flop goes into the nearest link of the shortest sym_clk chains, so that the
-# SCD pin of the chained flop behind it moves. Scan enable comes from the nearest net of its tree
-# with room.
-lassign [nearest_link $flop [metal_chains] u_reg_file.rx_count*] chain target added
+# SCD pin of the chained flop behind it moves. Where that link costs more scan wire than the
+# limit, the nearest link of any sym_clk chain is taken, because a link's net often feeds logic
+# too and a long detour slows it. Scan enable comes from the nearest net of its tree with room.
+set chains [metal_chains]
+lassign [nearest_link $flop $chains u_reg_file.rx_count*] chain target added
+if {$added > $scan_detour_um * $dbu} {
+  foreach index [lsearch -all $chains *] {
+    if {[catch {nearest_link $flop [list [lindex $chains $index]] u_reg_file.rx_count*} link]} continue
+    if {[lindex $link 2] < $added} { lassign [list $index {*}[lrange $link 1 2]] chain target added }
+  }
+}
 metal_note [format "metal: flop into chain %d in front of %s, %s um more scan wire" $chain [plain [$target getName]] [microns $added]]
 set link [[$target findITerm SCD] getNet]
 metal_cut [metal_iterm $target SCD] "scan link through the spare flop"
@@ -91,13 +100,11 @@ metal_watch to [metal_iterm $flop SCD] "spare flop scan data"
 
 # 3. A long route: an input of a spare nand2 joins a net whose driver stands about 300 um away.
 # The driver is a gate or flop of drive 2 or more with setup slack to spare, never a buffer, so
-# that no clock or scan-enable tree is touched.
-set gate [metal_use [spare $clock_island nand2_1] "load at the end of a long route"]
-set gate_point [center $gate]
+# that no clock or scan-enable tree is touched. The nand2 is the clock island's where such a
+# driver stands about 300 um from it, or else that of the nearest island where one does.
 set target [expr {$long_route_um * $dbu}]
 set tolerance [expr {$long_route_tolerance_um * $dbu}]
-set chosen ""
-set least inf
+set drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [load_count $net] >= $metal_fanout_limit} continue
   set driver [driver_of $net]
@@ -107,19 +114,44 @@ foreach net [$block getNets] {
   if {[is_spare $inst] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
   if {![regexp {_(\d+)$} $master -> drive] || $drive < 2} continue
   if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} continue
-  set gap [expr {abs([distance [center $inst] $gate_point] - $target)}]
-  if {$gap > $tolerance || $gap >= $least} continue
-  set clocked 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
-  }
-  if {$clocked} continue
-  set slack [get_property [sta_pin $driver] slack_max]
-  if {![string is double -strict $slack] || $slack < $long_route_setup_least} continue
-  set least $gap
-  set chosen $net
+  lappend drivers [list $net $driver [center $inst]]
 }
-if {$chosen eq ""} { error "no net with room whose driver stands $long_route_um um from [$gate getName]" }
+
+proc long_route_net {gate_point} {
+  set chosen ""
+  set least inf
+  foreach entry $::drivers {
+    lassign $entry net driver point
+    set gap [expr {abs([distance $point $gate_point] - $::target)}]
+    if {$gap > $::tolerance || $gap >= $least} continue
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} continue
+    set slack [get_property [sta_pin $driver] slack_max]
+    if {![string is double -strict $slack] || $slack < $::long_route_setup_least} continue
+    set least $gap
+    set chosen $net
+  }
+  return $chosen
+}
+
+set clock_point [center $buffer]
+set others {}
+dict for {island cells} $islands {
+  if {$island ne $clock_island} { lappend others [list $island [distance $clock_point [center [lindex [dict values $cells] 0]]]] }
+}
+set chosen ""
+foreach island [concat $clock_island [lmap entry [lsort -real -index 1 $others] {lindex $entry 0}]] {
+  set gate [free_spare $island nand2]
+  if {$gate eq ""} continue
+  set chosen [long_route_net [center $gate]]
+  if {$chosen ne ""} break
+}
+if {$chosen eq ""} { error "no island has a free nand2 with a net of room whose driver stands $long_route_um um from it" }
+set gate [metal_use $gate "load at the end of a long route"]
+set gate_point [center $gate]
 set driver [driver_of $chosen]
 metal_note [format "metal: long route to %s/A from %s (%s), driver %s um away" [plain [$gate getName]] \
   [plain [$chosen getName]] [[[$driver getInst] getMaster] getName] [microns [distance [center [$driver getInst]] $gate_point]]]
@@ -127,18 +159,25 @@ metal_reconnect [metal_iterm $gate A] $chosen
 metal_watch through $driver "long route driver"
 
 # 4. One version bit to the other tie of its pair, which changes the ID register's version field.
+# The idle tie has no net where an ECO added the pair, and a net without loads where synthesis
+# did; the tie that leaves the bit takes that net over.
 set pair [dict create]
 foreach kind {high low} pin {L_HI L_LO} {
   dict set pair $kind [metal_iterm [metal_inst "u_reg_file.u_revision.g_bit\\\[$version_bit\\\].u_$kind"] $pin]
 }
-set from [expr {[[dict get $pair high] getNet] ne "NULL" ? "high" : "low"}]
+proc tie_drives {iterm} {
+  set net [$iterm getNet]
+  expr {$net ne "NULL" && [load_count $net] > 0}
+}
+set from [expr {[tie_drives [dict get $pair high]] ? "high" : "low"}]
 set to [expr {$from eq "high" ? "low" : "high"}]
 set version_net [[dict get $pair $from] getNet]
-if {$version_net eq "NULL" || [[dict get $pair $to] getNet] ne "NULL"} {
+set idle_net [[dict get $pair $to] getNet]
+if {![tie_drives [dict get $pair $from]] || [tie_drives [dict get $pair $to]]} {
   error "version bit $version_bit is not driven by exactly one tie of its pair"
 }
 metal_note "metal: version bit $version_bit, net [plain [$version_net getName]] from u_$from to u_$to"
-metal_reconnect [dict get $pair $from] NULL
+metal_reconnect [dict get $pair $from] $idle_net
 metal_reconnect [dict get $pair $to] $version_net
 
 estimate_parasitics -placement

@@ -150,6 +150,8 @@ def compare(arguments):
     area_unit = before.dbu * before.dbu
     failures = []
     changed_masks = {}
+    new_masks = {}
+    base_changes = 0
     for key in keys:
         name = names.get(key)
         merged = differences[key].merged()
@@ -170,6 +172,11 @@ def compare(arguments):
                after_counts[after_layers[key]], polygons, area, text_changes, result))
         if name is None:
             failures.append("FAIL layer %s has no name in the kit's layer table" % label)
+        elif arguments.new_layout:
+            if kind == "base" and differs:
+                base_changes += 1
+            if kind != "marker" and after_counts[after_layers[key]]:
+                new_masks.setdefault(name.split(".")[0], []).append("%s %s %s" % (name, label, result))
         elif differs and kind == "base":
             failures.append("FAIL base layer %s (%s) differs: %d polygons, %.3f um2, %d texts"
                             % (name, label, polygons, area, text_changes))
@@ -180,6 +187,8 @@ def compare(arguments):
             changed_masks.setdefault(name.split(".")[0], []).append("%s %s" % (name, label))
 
     say()
+    if arguments.new_layout:
+        return new_layout_verdict(new_masks, base_changes, failures, started)
     masks = sorted(changed_masks, key=ROUTING_STACK.index)
     for mask in masks:
         say("mask %-10s %s" % (mask, ", ".join(changed_masks[mask])))
@@ -194,6 +203,27 @@ def compare(arguments):
     return 0
 
 
+# A layout made afresh takes a whole new mask set, so every mask of the later GDS is listed and
+# base layers may differ. Identical base layers mean a metal-only change, which the default list
+# serves, so that fails here.
+def new_layout_verdict(masks, base_changes, failures, started):
+    for mask in masks:
+        say("mask %-10s %s" % (mask, ", ".join(masks[mask])))
+    say("new masks: %s" % " ".join(masks))
+    say("run time: %.1f s" % (time.time() - started))
+    if not base_changes:
+        failures.append("FAIL no base layer differs, so the layout is no new one")
+    for failure in failures:
+        say(failure)
+    if failures:
+        say("mask list: FAIL %s" % counted(len(failures), "problem"))
+        return 1
+    differing = sum(1 for layers in masks.values() if any(layer.endswith(" differs") for layer in layers))
+    say("mask list: PASS new layout, all %s new, %d of them differ from the earlier release"
+        % (counted(len(masks), "mask"), differing))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="GDS of the earlier release")
@@ -203,6 +233,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=200.0, help="tile edge in um")
     parser.add_argument("--layers", help="KLayout layer properties of the kit")
+    parser.add_argument("--new-layout", action="store_true", help="list every mask of the later GDS as new")
     arguments = parser.parse_args()
     if arguments.layers is None:
         if "PDK_ROOT" not in os.environ:

@@ -521,9 +521,11 @@ foreach region $region_names {
 }
 
 # Clock trees from the ports through buffers, inverters and clock gates. A leaf is a net of the
-# tree that reaches register clock pins. Each net keeps its sink count and its driver's centre.
+# tree that reaches register clock pins. Each net keeps its sink count and its driver's centre,
+# and each clock the coverage regions of its registers.
+set clock_regions [dict create]
 proc clock_nets {clock} {
-  global block
+  global block clock_regions
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "no clock port $clock with a net"
@@ -552,6 +554,7 @@ proc clock_nets {clock} {
         }
       } elseif {$pin eq "CLK"} {
         incr registers
+        dict set clock_regions $clock [coverage_at {*}[centre [$inst getBBox]]] 1
       }
     }
     dict set nets [$net getName] [list $sinks $registers $driver $point]
@@ -599,8 +602,9 @@ proc nearest_with_room {nets point} {
 
 foreach island [lsort -dictionary [dict keys $islands]] {
   set point [dict get $island_centres $island]
-  set clocks [expr {[dict get $island_region $island] eq "south" ? {sym_clk ctl_clk} : {sym_clk}}]
-  foreach clock $clocks {
+  set region [dict get $island_region $island]
+  foreach clock [dict keys $leaves] {
+    if {![dict exists $clock_regions $clock $region]} continue
     set best [nearest_with_room [dict get $leaves $clock] $point]
     if {[llength $best]} {
       say [format "%-22s %-8s %-40s %5d %-36s %13.1f" $island $clock {*}$best]
