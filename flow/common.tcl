@@ -38,7 +38,8 @@ proc tool_options {name} {
   return $::env($name)
 }
 
-# Runs a global route and returns its overflow over the adjusted capacity: gcell edges and tracks.
+# Runs a global route and returns its overflow over the adjusted capacity: gcell edges, tracks and
+# edges without a free track.
 # The congestion report is written only where the route overflows, so an old one is removed first.
 proc route_globally {report args} {
   file delete -force $report
@@ -64,7 +65,9 @@ proc route_globally {report args} {
     set edges [expr {max($edges, $logged_edges)}]
     set tracks [expr {max($tracks, $logged_tracks)}]
   }
-  list $edges $tracks
+  # the third figure counts the edges over the adjusted capacity that have no free track left
+  set full [expr {$edges > 0 && ![regexp {GRT-9010\][^\n]*all have free tracks} $log] ? $edges : 0}]
+  list $edges $tracks $full
 }
 
 # Timing views by corner: slow 1.08 V 125 C, fast 1.32 V -40 C (the SRAM's fast view is at -55 C).
@@ -266,4 +269,49 @@ proc join_regions {} {
     }
   }
   puts "join_regions: $changed added cells joined a region, $free stay in the hold rows"
+}
+
+# Clock pins of the registers that a port reaches through buffers and hold cells
+proc port_registers {port} {
+  set registers {}
+  set net [$port getNet]
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {$input == [$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers [$inst findITerm CLK]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set next [expr {$input ? [$inst getFirstOutput] : [$inst findITerm A]}]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+      }
+    }
+  }
+  return $registers
+}
+
+# Clock pins of the registers of a clock's data ports: the register port for ctl_clk, every other
+# port but the clocks, resets and scan for sym_clk
+proc clock_port_registers {clock} {
+  set registers {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[regexp {^(sym_clk|ctl_clk|sym_rst_n|ctl_rst_n|scan_)} $name]} continue
+    if {($clock eq "ctl_clk") != [string match reg_* $name]} continue
+    lappend registers {*}[port_registers $port]
+  }
+  lsort -unique $registers
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance_of {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }

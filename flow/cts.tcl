@@ -106,6 +106,79 @@ close $report
 puts [read [set channel [open $build/reports/cts_sram_clock.txt]]]
 close $channel
 
+# With PORT_REGISTER_SKEW set, a port register that arrives farther than that from the mean of its
+# clock's port registers moves to the leaf of its own branch, within 150 um and with room under
+# the fanout limit, whose arrival comes closest to the mean. The port budgets count from that
+# mean, so a late input register or an early output register eats into them.
+proc clock_branch {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [[lindex [$net getBTerms] 0] getName] }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+if {[info exists ::env(PORT_REGISTER_SKEW)] && $::env(PORT_REGISTER_SKEW) ne ""} {
+  set port_skew $::env(PORT_REGISTER_SKEW)
+  set port_reach [expr {round(150 * [$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    dict set leaves [clock_branch $net] $net [list $driver $clock_pin]
+  }
+  set report [open $build/reports/cts_port_registers.txt w]
+  foreach clock {sym_clk ctl_clk} {
+    set registers [clock_port_registers $clock]
+    set mean [average_clock_arrival $registers]
+    set moved 0
+    foreach register $registers {
+      set arrival [pin_clock_arrival $register]
+      if {abs($arrival - $mean) <= $port_skew} continue
+      set net [$register getNet]
+      set point [center_of [$register getInst]]
+      set best ""
+      set best_error [expr {abs($arrival - $mean)}]
+      dict for {leaf entry} [dict get $leaves [clock_branch $net]] {
+        lassign $entry driver sink
+        if {$leaf eq $net || [llength [$leaf getITerms]] - 1 >= $leaf_fanout} continue
+        if {[distance_of [center_of [$driver getInst]] $point] > $port_reach} continue
+        set error [expr {abs([pin_clock_arrival $sink] - $mean)}]
+        if {$error < $best_error} {
+          set best $leaf
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        puts $report [format "%s %s: %.3f ns from the mean %.3f ns, no leaf within reach comes closer" $clock \
+          [[$register getInst] getName] [expr {$arrival - $mean}] $mean]
+        continue
+      }
+      $register disconnect
+      $register connect $best
+      incr moved
+      puts $report [format "%s %s: %.3f ns from the mean %.3f ns, moved from %s to %s (%.3f ns)" $clock \
+        [[$register getInst] getName] [expr {$arrival - $mean}] $mean [$net getName] [$best getName] $best_error]
+    }
+    puts $report "$clock: $moved of [llength $registers] port registers moved, limit $port_skew ns"
+    estimate_parasitics -placement
+  }
+  close $report
+  puts [read [set channel [open $build/reports/cts_port_registers.txt]]]
+  close $channel
+}
+
 # Setup repair does not see recovery at the reset pins, so it may neither shrink nor remove the
 # buffers of the reset trees, which it would take for cells on paths with slack to spare.
 repair_design

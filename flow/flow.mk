@@ -19,10 +19,12 @@ FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FLOOR_CHECK := scripts/check_floorplan.tcl
 
 # Settings of a speed grade (SYM_CLK_PERIOD and CROSSING_BOUND, read by the constraints), a given
-# outline (FLOORPLAN_OUTLINE, read by the floorplan) and planned reset trees (RESET_TREE_FANOUT,
-# read by detailed placement). Release 1.0 sets none of them.
+# outline (FLOORPLAN_OUTLINE, read by the floorplan), planned reset trees (RESET_TREE_FANOUT, read
+# by detailed placement) and port registers held to the mean (PORT_REGISTER_SKEW, read by the
+# tree stage). Release 1.0 sets none of them.
 FLOW_SETTINGS = $(strip $(if $(SYM_CLK_PERIOD),period $(SYM_CLK_PERIOD)) $(if $(CROSSING_BOUND),crossing $(CROSSING_BOUND)) \
-  $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)) $(if $(RESET_TREE_FANOUT),reset tree $(RESET_TREE_FANOUT)))
+  $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)) $(if $(RESET_TREE_FANOUT),reset tree $(RESET_TREE_FANOUT)) \
+  $(if $(PORT_REGISTER_SKEW),port skew $(PORT_REGISTER_SKEW)))
 
 # $(call run_stage,NAME,INPUTS,OUTPUT,COMMAND). A stage runs again only when the hash of its input
 # files, the tool versions and the settings differs from the one stored by its last good run, or

@@ -29,21 +29,29 @@ repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_re
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
-lassign [route_globally $congestion_report -end_incremental] edges tracks
+lassign [route_globally $congestion_report -end_incremental] edges tracks full
 puts "global route after repair: $edges gcell edges over capacity, overflow $tracks tracks"
 
 # The update after repair reroutes only a few passes round the changed nets, so an overflow that
 # it leaves gets one full global route.
 if {$tracks > 0} {
-  lassign [route_globally $congestion_report -allow_congestion] edges tracks
+  lassign [route_globally $congestion_report -allow_congestion] edges tracks full
   puts "global route again in full: $edges gcell edges over capacity, overflow $tracks tracks"
 }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The adjustments hold back part of each layer for the detailed router. A few tracks over them,
+# on edges that all keep free tracks, are left to that router, whose violations the final stage
+# counts. More than that, or an edge with no free track, stops here.
+set free_overflow_limit 4
 if {$tracks > 0} {
   save_stage route_global
-  error "global route overflows by $tracks tracks on $edges gcell edges, so detailed routing is not started"
+  if {$full > 0 || $tracks > $free_overflow_limit} {
+    error "global route overflows by $tracks tracks on $edges gcell edges, $full of them full, so detailed routing is not started"
+  }
+  puts "global route: $tracks tracks over the adjusted capacity on $edges gcell edges, each with free tracks, left to the detailed router"
 }
 
 # antenna diodes on the global routes

@@ -77,29 +77,6 @@ foreach macro [$block getInsts] {
   }
 }
 
-# Port registers against the mean clock arrival that the port budgets count from. A port reaches
-# its register through buffers and hold cells.
-proc port_registers {port} {
-  set registers {}
-  set net [$port getNet]
-  set input [expr {[$port getIoType] eq "INPUT"}]
-  set nets [expr {$net eq "NULL" ? {} : [list $net]}]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {$input == [$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[$inst findITerm CLK] ne "NULL"} {
-        lappend registers [$inst findITerm CLK]
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        set next [expr {$input ? [$inst getFirstOutput] : [$inst findITerm A]}]
-        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
-      }
-    }
-  }
-  return $registers
-}
 set port_spread {}
 if {$tree_built && $mode eq "func"} {
   foreach clock {sym_clk ctl_clk} {

@@ -13,8 +13,9 @@ G150_DESIGN := $(G150_SOURCES)/design.json
 G150_CONFIG := signoff/thp_codec_g150.toml
 G150_SIGNOFF := $(SIGNOFF_OUT)/g150
 G150_RESET_FANOUT := 8
+G150_PORT_SKEW := 0.06
 G150_SETTINGS = FLOW_BUILD=$(G150_BUILD) SYM_CLK_PERIOD=$(G150_PERIOD) CROSSING_BOUND=$(G150_PERIOD) \
-  FLOORPLAN_OUTLINE=flow/outline_1.0.tcl RESET_TREE_FANOUT=$(G150_RESET_FANOUT)
+  FLOORPLAN_OUTLINE=flow/outline_1.0.tcl RESET_TREE_FANOUT=$(G150_RESET_FANOUT) PORT_REGISTER_SKEW=$(G150_PORT_SKEW)
 
 .PHONY: g150 g150-sources g150-stages g150-rtl-check g150-rtl-check-bad g150-source-checks g150-signoff g150-own-checks g150-power g150-groups g150-reset-trees g150-reset-trees-bad
 

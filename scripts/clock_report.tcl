@@ -88,21 +88,6 @@ foreach clock {sym_clk ctl_clk} {
     $least $greatest [expr {$greatest - $least}] $least_at $greatest_at]
 }
 
-# The port registers are found by the timing stage's own proc, read out of flow/timing.tcl. It
-# stays there because moving it to flow/common.tcl would change the hash of every layout stage.
-set listing [open [file join [file dirname [info script]] .. flow timing.tcl]]
-set definition ""
-foreach line [split [read $listing] "\n"] {
-  if {$definition eq "" && ![string match "proc port_registers *" $line]} continue
-  append definition $line "\n"
-  if {[info complete $definition]} break
-}
-close $listing
-if {$definition eq "" || ![info complete $definition]} {
-  error "no port_registers proc in flow/timing.tcl"
-}
-eval $definition
-
 # Port registers of each clock against their mean arrival. The sym_clk ports are all but the
 # register port, the clocks, the resets and scan, and the ctl_clk ports are the register port.
 set block [ord::get_db_block]
