@@ -136,7 +136,7 @@ if {[info exists ::env(PORT_REGISTER_SKEW)] && $::env(PORT_REGISTER_SKEW) ne ""}
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    dict set leaves [clock_branch $net] $net [list $driver $clock_pin]
+    dict set leaves [clock_branch $net] $net $driver
   }
   set report [open $build/reports/cts_port_registers.txt w]
   foreach clock {sym_clk ctl_clk} {
@@ -150,11 +150,10 @@ if {[info exists ::env(PORT_REGISTER_SKEW)] && $::env(PORT_REGISTER_SKEW) ne ""}
       set point [center_of [$register getInst]]
       set best ""
       set best_error [expr {abs($arrival - $mean)}]
-      dict for {leaf entry} [dict get $leaves [clock_branch $net]] {
-        lassign $entry driver sink
+      dict for {leaf driver} [dict get $leaves [clock_branch $net]] {
         if {$leaf eq $net || [llength [$leaf getITerms]] - 1 >= $leaf_fanout} continue
         if {[distance_of [center_of [$driver getInst]] $point] > $port_reach} continue
-        set error [expr {abs([pin_clock_arrival $sink] - $mean)}]
+        set error [expr {abs([pin_clock_arrival $driver] - $mean)}]
         if {$error < $best_error} {
           set best $leaf
           set best_error $error
