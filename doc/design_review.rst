@@ -489,9 +489,9 @@ figures of the timing trial (run 22) where it bears on them.
        12 branch-metric differences registered a stage earlier, so one carry
        chain remains. The ``wins`` equations stay, the metric copies go to
        four, and an added register's proof states its invariant.
-     - open for the grade. The trial met add-compare-select at 6.666 ns with
-       the unchanged 1.3 unit, +0.278 ns after the tree (run 22), so the
-       restructuring is margin, not a need, at that stage
+     - closed by the grade without the restructuring: the routed grade met
+       add-compare-select at sign-off with the unchanged 1.3 unit (runs 25
+       and 26), so the fallback was not built
    * - J4
      - With the stack fixed the receive column is about 56% full, Metal2 and
        Metal3 were at capacity in a fifth to a third of its gcells around
@@ -501,10 +501,10 @@ figures of the timing trial (run 22) where it bears on them.
      - The unit's wiring is planned (metric buses on Metal4 and Metal5,
        branch-metric cells south beside the column, the stack moved west if
        needed), each choice judged by a global route at the grade's outline.
-     - open for the grade. The trial at the 1.0 outline routed globally with
-       no overflow; the receive column had Metal2 at capacity in 30.9% of its
-       gcells and Metal3 in 20.4%, as in 1.0, and overflowed first at a 10%
-       cut (run 22)
+     - closed for the grade, whose RTL is unchanged, so the planned wiring of
+       the fallback was not needed. At the tree of the final layout the
+       receive column had Metal2 at capacity in 31.3% of its gcells and Metal3
+       in 20.0%, with no overflow and 1 track over at a 5% cut (run 25)
    * - J5
      - The plan put the spare islands before the tree. The 1.2 spares are
        dont_touch, flops included, and a dont_touch spare flop stops the tree
@@ -512,8 +512,9 @@ figures of the timing trial (run 22) where it bears on them.
      - moderate
      - The islands are placed after routing by the 1.2 scripts, or before the
        tree with their flops free until repair is done.
-     - open for the grade: its flow log through the tree and the spare report.
-       The trial has no islands
+     - closed: the grade places its islands after routing and fill (K1), so
+       no spare flop exists while the tree is built; the spare report passes
+       on the grade (runs 25 and 26)
 
 Work on J1 found two more points. Near a whole ratio of the clock periods the
 ``counts`` test could take the wrong ``ctl_clk`` edge as the one that raises
@@ -524,3 +525,57 @@ caught only through its effect on the random stream, so the bench now checks
 the earliest ``reg_ack`` after the resets are released.
 
 No requirement was eased.
+
+Release 2.0 after the timing trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan was revised after the trial to keep the 1.3 RTL, and read once more
+against the requirements, the trial's record, the spare scripts, the sign-off
+configurations and the sign-off command's notes. That reading gave K1 to K3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The 1.2 island stage opens the 1.1 database, removes two 1.1 ECO
+       cells and creates the revision ties, which a fresh synthesis of the
+       1.3 RTL already has, and slots cells only into fill. On a fresh layout
+       it stops before any island is placed, and nothing keeps the idle tie
+       of a pair beside its partner.
+     - high
+     - Island placement and the side-by-side placement of each tie pair are
+       a stage of the flow on any routed database after fill, with regions
+       found by query. The 1.2 build stays as it is.
+     - closed: ``eco/islands.tcl`` on the grade, 71 islands, every cell
+       within 147.7 um of an island of its region, each pair abutting
+       (centres 1.92 um apart); the spare report and a metal-only rehearsal
+       pass on the grade; the 1.2 final DEF keeps fcf5bfda (runs 25 to 27).
+       On the fresh layout repair also merged five active revision ties into
+       others, so the ties are held from detailed placement on
+   * - K2
+     - The fallback's branch-metric differences must be ready with the
+       branch metrics, or the receive latency moves, and the branch-metric
+       stage has little slack left.
+     - medium
+     - The fallback is chosen only after a trial synthesis and a global-route
+       trial of the column.
+     - closed without the fallback: every functional group of the routed
+       grade keeps more than 0.1 ns at sign-off's extraction, add-compare-
+       select +0.232 ns (run 25), so the fallback was not built
+   * - K3
+     - The shared configuration holds the modes of 1.0 to 1.3 without
+       settings, so the grade's configuration would time ``sym_clk`` at
+       7.518 ns from a plain shell, and a second ``func`` mode would be added,
+       not replace the first.
+     - medium
+     - The grade's configuration has its own modes, which pass both settings
+       at 6.666 ns, and the modes of 1.0 to 1.3 move to a file of their own.
+     - closed: ``signoff/thp_codec_g150.toml`` from a shell without either
+       setting gives ``period_ns`` 6.666 and bounds the reset paths at
+       6.666 ns; 1.0 to 1.3 sign off unchanged (runs 26 and 27)

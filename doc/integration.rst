@@ -6,7 +6,46 @@ framer (west) and the demodulator front end (east). It takes two asynchronous
 clocks, ``sym_clk`` at 133 MHz and ``ctl_clk`` at 50 MHz, one supply pair and
 a scan interface. The figures on this page come from release 1.0, the routed
 layout of the commit that the README names, and its sign-off run, unless they
-are marked as those of release 1.1, 1.2 or 1.3.
+are marked as those of release 1.1, 1.2, 1.3 or 2.0. Release 2.0 runs
+``sym_clk`` at 150 MHz.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 150 MHz grade of release 1.3: the same RTL, register map,
+ID (0x54480405), cycles and latencies, laid out afresh for a ``sym_clk`` of
+6.666 ns. The die, the core, every pin and the pin order are those of 1.3,
+so the chip's top level takes its abstract unchanged, but every mask is new.
+For the chip this changes:
+
+- The clock. ``sym_clk`` runs at 150.02 MHz (6.666 ns) and ``ctl_clk`` stays
+  at 50 MHz. The port budgets stay those of 1.0 in ns, and the crossings and
+  reset inputs are bounded by 6.666 ns. Payload is 1,050.1 Mb/s each way at
+  256-QAM.
+- The Liberty timing. The views in ``build/handoff/2.0`` (``make handoff
+  HANDOFF_RELEASE=2.0``) are timed at 6.666 ns; the chip must use them, not
+  those of 1.3. ``sym_clk`` arrives at the registers 1.58 to 2.05 ns after
+  the pin at the slow corner and 0.66 to 0.86 ns at the fast one, and the
+  port registers lie within 0.094 ns (slow) of their mean.
+- The power. Sign-off gives 81.0 mW on the workload at the typical corner,
+  against 72.0 mW for 1.3; everything but leakage scales with the clock.
+- The scan chains. They are stitched afresh: chain 0 holds 566 flops, chains
+  1 to 6 hold 565 and chain 7 (``ctl_clk``) 104. The 1.1 links of chains 3 to
+  6 across the block are gone. Patterns must be generated from the 2.0
+  netlist.
+- The masks. Every layer of the GDS is new; ``build/handoff/2.0/mask_list.txt``
+  compares it with 1.3 layer by layer, and every base and metal mask up to
+  Metal5 differs. TopVia1 and TopMetal1 have the same geometry as in 1.3, but
+  belong to the new set. The chip must take the 2.0 GDS and views together.
+- The ID. It reads 0x54480405, as 1.3 does, so software tells the grade apart
+  by the chip, not by this block.
+
+The block carries 71 spare islands (1,846 spare and tie cells) and the
+revision ties of 1.3, each pair side by side, so 2.0 takes metal-only changes
+like 1.2 and 1.3; ``make spare-report`` with ``SPARE_CHECKPOINT=build/g150/final.odb``
+gives the stock. The reset inputs reach the flops through planned trees of
+6 and 3 levels, whose insertion delay (about 1.0 to 1.7 ns for ``sym_rst_n``
+at the slow corner) is within the 6.666 ns bound of shift mode.
 
 Release 1.3
 -----------

@@ -40,7 +40,7 @@ port              dir  bits clock     edge   meaning
 ``scan_mode``     in   1    both      south  scan mode, bypasses the reset synchronizers
 ``scan_in``       in   8    both      south  scan chain inputs
 ``scan_out``      out  8    both      south  scan chain outputs
-``sym_clk``       in   1              south  symbol clock, 133 MHz
+``sym_clk``       in   1              south  symbol clock, 133 MHz (150 MHz in 2.0)
 ``ctl_clk``       in   1              south  control clock, 50 MHz
 ``sym_rst_n``     in   1              south  symbol-domain reset, active low
 ``ctl_rst_n``     in   1              south  control-domain reset, active low

@@ -1106,3 +1106,109 @@ of small whole numbers (3.0003 at 6.666 ns, 3.3333 at 6.0 ns). It then takes
 the nearest period within 0.5% of 20 ns, in steps of 2 ps, that sweeps the
 ``sym_clk`` period, which is how two asynchronous oscillators behave. The
 run's first line gives both periods and the phase.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 150 MHz grade of release 1.3: ``sym_clk`` at 6.666 ns
+(150.02 MHz), 1,050.1 Mb/s of payload each way at 256-QAM, with the function,
+register map, ID (0x54480405), cycles and latencies of 1.3 and the die, core,
+pins and pin order of 1.0 to 1.3. It is a new layout and a new set of base
+masks, made by the 1.0 flow from the 1.3 RTL with these settings:
+
+======================== ========== ============================================
+setting                  value      effect
+======================== ========== ============================================
+``SYM_CLK_PERIOD``       6.666 ns   ``sym_clk`` period in both constraint files
+``CROSSING_BOUND``       6.666 ns   bound on every crossing and reset input
+``FLOORPLAN_OUTLINE``    1.0        die, core and pins of ``flow/outline_1.0.tcl``
+``RESET_TREE_FANOUT``    8          planned reset trees, see below
+``PORT_REGISTER_SKEW``   0.06 ns    port registers moved towards their mean
+                                    arrival in the tree stage, see below
+======================== ========== ============================================
+
+The sources are a copy in ``build/g150/src``: the three release patches, then
+``grade/g150.patch``, which sets the first clock of the design description to
+6.666 ns and touches nothing else. The bench reads its period from there, so
+the same locked bench judges 1.3 and 2.0. ``make g150-rtl-check`` compares the
+grade's RTL files byte for byte with those of the 1.3 copy.
+
+Sign-off runs ``signoff/thp_codec_g150.toml``. Its ``func`` and ``shift``
+modes pass both period settings to the constraints, so the grade is timed at
+6.666 ns whatever the shell exports. Mode tables of included files add up, so
+the modes of 1.0 to 1.3 live in ``signoff/thp_codec.modes.toml``, which only
+those four configurations include. The grade's own goals are a period of at
+most 6.666 ns, at least 1,050 Mb/s each way in the bench and at most 90 mW on
+the workload at the typical corner. Its frozen check keeps the pins, pin order
+and outline of the 1.3 final DEF.
+
+Reset trees
+~~~~~~~~~~~
+
+With ``scan_mode`` high the reset pins reach the flops directly, and the
+bound of one symbol period covers the port, the bypass mux and the whole
+distribution. At 6.666 ns the budget after the input delay (the mean clock
+arrival, about 1.6 ns) and the recovery time is about 4.5 ns. Fanout repair
+had strung up to 35 buffers across the block on the symbol reset, so the
+grade builds its reset nets as planned trees in detailed placement. The
+reset nets are found before repair and the trees are built after it, once
+repair's own buffers on those nets are taken out. A net held against repair
+before it runs changes how repair treats tie cells, which once left weak
+buffers ahead of the SRAMs' bit-mask pins. Nets driven by a tie (the
+``RESET_B`` of flops without a reset) get no tree.
+
+- Every net that drives more than 8 reset pins gets a tree.
+- The loads are split in halves along the wider side of their spread until no
+  group has more than 8, and each group gets a ``sg13g2_buf_4`` at its
+  centre.
+- The level above splits those buffers four ways in the same manner, with
+  ``sg13g2_buf_8`` at the second level and ``sg13g2_buf_16`` from the third,
+  until one buffer drives the tree. Every stage therefore spans about half
+  the distance of the stage above it.
+- The tree's buffers and nets are dont_touch, so repair neither resizes nor
+  rebuffers them. Only the net from the reset bypass to the root is left to
+  repair.
+
+The buffers are named ``reset_tree_<net>_<level>_<n>`` and their nets end in
+``_net``. ``make g150-reset-trees`` gives each tree's levels, loads, insertion
+delay and worst recovery slack from sign-off's extraction. On the grade the
+symbol reset's tree has 6 levels and 683 buffers for 3,952 loads, with an
+insertion delay of 0.99 to 1.71 ns, and the control reset's 3 levels and 21
+buffers for 75 loads (run 25).
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers, and
+the grade holds them within 2% of the period of that mean (0.133 ns). The
+clock tree builder bounds the skew of the whole tree only, so the tree stage
+moves a port register whose arrival is more than ``PORT_REGISTER_SKEW`` from
+the mean of its clock's port registers to the leaf of its own branch, within
+150 um and with room under the fanout of 8, whose driver comes closest to the
+mean. A register never leaves the branch of its clock gate. On the grade two
+transmit input registers, 0.406 ns late, moved, and the clock report gives
+0.094 ns at the slow corner.
+
+Revision pairs and spare islands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 RTL contains the 16 revision ties, but the idle tie of each pair
+drives nothing, so placement leaves it anywhere, and repair merges active ties
+into neighbouring ties of the same kind. The ties are therefore dont_touch
+from detailed placement on. Once the block is routed and filled, a stage of
+its own (``eco/islands.tcl``) places each pair side by side next to the gate
+that its active tie feeds, then plans and places the spare islands with the
+kinds, ties, names and 150 um coverage rule of release 1.2, finds the
+coverage regions from the database, and routes the touched nets. No spare
+flop exists while the clock tree is built. The island code is shared with the
+1.2 stage (``eco/island_lib.tcl``), whose output is unchanged.
+
+Routing
+~~~~~~~
+
+The route stage starts detailed routing from a global route without overflow
+over the adjusted capacity, or with at most 4 tracks over it where every such
+gcell edge still has free tracks, as the global router states. The
+adjustments hold back part of each layer for the detailed router, and the
+final stage's count of router violations decides. The grade's released
+layout had no overflow (run 25).

@@ -62,6 +62,15 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 24   79505f2      sign-off PASS    +0.253     0        +0.212 / +0.090  0          0 / 0 markers 616,185     `11_g150_prep.rst`
                   1.0 to 1.3,
                   clean checkout
+25   e6231ae to   2.0 layouts,     +0.291     0        +0.261 / +0.101  0          0             627,708     `12_g150.rst`
+     2b3e99a      routed, GDS      (shift
+                                   +1.471)
+26   0cc0728 to   2.0 sign-off     +0.233     0        +0.256 / +0.030  0          0             627,708     `12_g150.rst`
+     2b3e99a      checks, own
+                  checks
+27   2b3e99a      sign-off PASS    +0.233     0        +0.256 / +0.030  0          0 / 0 markers 627,708     `12_g150.rst`
+                  1.0 to 2.0,
+                  clean checkout
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -89,3 +98,14 @@ the flow after the tree (functional figures; shift mode in parentheses) and
 never routed. Run 23 ran sign-off's bench on the 1.3 copy at four periods with
 mutants and coverage. Run 24 signed off all four releases again from a fresh
 clone without ``--record``; the figures of 1.3 are those of run 19.
+
+Runs 25 to 27 build and sign off release 2.0. Run 25 covers the six layouts
+of the grade on the working build, read in the flow after routing (the final
+layout's figures). Run 26 is the sign-off of those layouts on the working
+build: a ``--release`` run of the third layout, which failed only on the
+SRAM bit-mask slew and on the missing record, and runs of the timing,
+electrical, clock and frozen checks on the later ones, with the own checks on
+the last, and after run 27 the ``--release`` run of the final layout, which
+passed. Run 27 signed off all five releases from a fresh clone with
+``--record``; the figures of 1.0 to 1.3 are those of run 24, and those of 2.0
+the ones in the row.

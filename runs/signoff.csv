@@ -16,6 +16,23 @@ thp_codec,setup_slack_ns,0.251344
 thp_codec,synth_cells,32245
 thp_codec,timed_endpoints,24898
 thp_codec,wire_length_um,2.12772e+06
+thp_codec-g150,bench_rx_latency_cycles,265
+thp_codec-g150,bench_rx_payload_mbps,1050.1
+thp_codec-g150,bench_tx_latency_cycles,3
+thp_codec-g150,bench_tx_payload_mbps,1050.1
+thp_codec-g150,cell_area_um2,627708
+thp_codec-g150,core_area_um2,1.43992e+06
+thp_codec-g150,die_area_um2,1.49353e+06
+thp_codec-g150,excepted_endpoints,9294
+thp_codec-g150,exceptions,16
+thp_codec-g150,hold_slack_ns,0.029626
+thp_codec-g150,max_delays_ns,6.666
+thp_codec-g150,period_ns,6.666
+thp_codec-g150,power_mw,81.0016
+thp_codec-g150,setup_slack_ns,0.232999
+thp_codec-g150,synth_cells,33161
+thp_codec-g150,timed_endpoints,25104
+thp_codec-g150,wire_length_um,2.26532e+06
 thp_codec-rx_count,bench_rx_latency_cycles,265
 thp_codec-rx_count,bench_rx_payload_mbps,931.1
 thp_codec-rx_count,bench_tx_latency_cycles,3

@@ -10,10 +10,12 @@ five 64x64 SRAMs. An LMS updater estimates the residual interference for the
 far end's precoder, and a register port on the 50 MHz control clock configures
 everything. Both paths take one symbol per cycle of the 133 MHz symbol clock.
 
-![thp_codec floorplan of release 1.3: cells coloured by unit, spare islands in black, the spares used by 1.3 ringed in yellow, ECO cells in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan.png)
+| release 1.3 (133 MHz) | release 2.0 (150 MHz) |
+|---|---|
+| ![thp_codec floorplan of release 1.3: cells coloured by unit, spare islands in black, the spares used by 1.3 ringed in yellow, ECO cells in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan.png) | ![thp_codec floorplan of release 2.0: cells coloured by unit, spare islands in black, the receive symbol count in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan_2.0.png) |
 
-The picture shows the routed block of release 1.3 (1,496.64 x 997.92 um) with
-its cells coloured by unit: transmit path and precoder (red, north band),
+The pictures show the routed blocks of releases 1.3 and 2.0 (1,496.64 x
+997.92 um each) with their cells coloured by unit: transmit path and precoder (red, north band),
 receive front end and branch metrics (orange) and add-compare-select (purple)
 in the receive column, survivor write and capture registers (green) in the
 channels of the SRAM stack (grey), traceback and payload output (cyan) in the
@@ -23,8 +25,12 @@ magenta, and the 67 spare islands are the black clusters spread over every
 region. The eleven spares that release 1.3 used are ringed in yellow: the
 loss register and its gates at the west edge of the receive column, beside
 the receive input register, and the flag and its gates in the south region,
-beside the register file. It is drawn by `make floorplan-picture
-FLOW_BUILD=build/rx_lost` (`scripts/unit_picture.py`).
+beside the register file. Release 2.0 is laid out afresh with the same units
+in the same regions and 71 islands; the receive symbol count, part of its
+RTL, is magenta there too. The pictures are drawn by `make floorplan-picture
+FLOW_BUILD=build/rx_lost` and `FLOW_BUILD=build/g150`
+(`scripts/unit_picture.py`); the routed layout and congestion map of 2.0 are
+`doc/thp_codec_layout_2.0.png` and `doc/thp_codec_congestion_2.0.png`.
 
 Release 1.1 added the receive symbol count RX_COUNT (address 0x08). Release
 1.2 takes the ID version field from tie cells and adds islands of spare cells,
@@ -43,20 +49,57 @@ SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all four releases (run 19),
 (run 20), and the 1.3 views and mask list were built and checked. Nothing is
 pending.
 
-The next release, 2.0, is planned as a 150 MHz speed grade of 1.3 in the same
-slot. To prepare it, the testbench now runs at any symbol period (all twelve
-runs pass at 6.0, 6.666, 7.0 and 7.518 ns), the constraints take the period
-and the crossing bound as settings, and the floorplan can take the die, core
-and pins of 1.0 as given values (`flow/outline_1.0.tcl`). None of this moved
-a release: from a clean checkout of 79505f2, `make signoff` gave SIGNOFF PASS
-for all four releases with their final DEFs unchanged (run 24). A timing trial of the 1.3
-RTL at 6.666 ns with that outline (`make g150-trial`, run 22) met every
-functional path group after the clock tree, add-compare-select at +0.278 ns,
-with no global-route overflow; shift mode missed the reset bound by 0.535 ns
-at that stage. The trial is a measurement and not a release
-(`runs/11_g150_prep.rst`).
+Release 2.0 is the 150 MHz speed grade of 1.3 in the same slot: the 1.3 RTL,
+register map, ID, cycles and latencies at a symbol period of 6.666 ns
+(1,050.1 Mb/s each way), with the die, core, pins and pin order of 1.3 and
+new base masks. The same flow lays it out from synthesis to GDS with the
+period, the outline, planned reset trees and port-register balancing as
+settings, and a stage of its own places the spare islands and revision pairs
+after routing (`make g150`, `grade/g150.mk`). It has its own sign-off
+configuration, `signoff/thp_codec_g150.toml`. The testbench, the model and
+the three release patches are locked, and the grade's RTL files are checked
+to be those of 1.3 byte for byte. From a clean checkout of 2b3e99a,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all five
+releases, with the final DEFs of 1.0 to 1.3 unchanged (run 27), and the 2.0
+views and their checks were built on the working build of the same commit
+(run 26). On that build `make release-2.0` gave SIGNOFF PASS with
+`--release`, 31 checks passed, the lock and the record among them (run 26).
+Nothing is pending.
 
 ## Targets and results
+
+### Release 2.0 against 1.3
+
+The 2.0 column gives the sign-off run of all five releases from a clean
+checkout of 2b3e99a (run 27, `runs/12_g150.rst`) unless the row names
+another run; the 1.3 column is run 24. Runs 25 and 26 are the working build
+of the same commit, whose final DEF has the checksum of run 27.
+
+| target | limit | 1.3 | 2.0 | commit, run | status |
+|---|---|---|---|---|---|
+| symbol clock period | 7.518 ns (1.3), 6.666 ns (2.0 goal) | 7.518 ns | 6.666 ns, timed from the configuration's own modes in a shell that sets neither period setting (finding K3) | 2b3e99a, run 27 | closed |
+| setup, slow corner, 5% OCV | 0.23 ns uncertainty | +0.253 ns | +0.233 ns functional (add-compare-select), +1.228 ns shift | 2b3e99a, run 27 | closed |
+| setup by path group, sign-off's extraction | positive; under +0.1 ns explained | add-compare-select +0.253 ns | first-tap loop +0.545, R2 update +0.552, add-compare-select +0.232, SRAM read +0.646, LMS +0.363, the rest +0.447 ns (`make g150-groups`) | 2b3e99a, run 26 | closed |
+| hold, both corners and modes | 0.05 ns uncertainty | +0.212 slow, +0.090 fast | +0.256 ns slow, +0.100 ns fast (functional); +0.030 ns fast in shift mode, `scan_in[4]` to a scan input | 2b3e99a, run 27 | closed |
+| reset bound in shift mode | one symbol period | met at 7.5 ns | 6.666 ns met by +1.454 ns through planned trees of 6 and 3 levels, insertion 0.99 to 1.71 ns (`make g150-reset-trees`); the trial missed by 0.535 ns | 2b3e99a, run 26 | closed |
+| payload throughput at 256-QAM | 931 Mb/s (1.3), 1,050 Mb/s (2.0 goal) | 931.1 Mb/s | 1,050.1 Mb/s each way, on the RTL and the final netlist | 2b3e99a, run 27 | closed |
+| latencies | at most 5 and 268 cycles | 3 and 265 | 3 and 265 | 2b3e99a, run 27 | closed |
+| power on the workload, typical corner | 90 mW (2.0 goal) | 72.0 mW | 81.0 mW (own estimate by unit: 81.4 mW, `make g150-power`) | 2b3e99a, run 27 | closed |
+| port-register skew (own clock report) | 2% of the period: 0.150 ns (1.3), 0.133 ns (2.0) | 0.057 ns | 0.094 ns slow, 0.042 ns fast; two transmit input registers moved to an earlier leaf | 2b3e99a, run 26 | closed |
+| SRAM input hold (own clock report) | 0.1 ns margin at both corners | 0.121 ns | 0.123 ns (fast) | 2b3e99a, run 26 | closed |
+| register clock-pin slew (own clock report) | 0.15 ns at every corner | 0.088 ns | 0.115 ns (slow); SRAM clock pins 0.325 ns, reported and not held | 2b3e99a, run 26 | closed |
+| die, core, pins and pin order | those of 1.3 | frozen from 1.0 | sign-off's frozen check against the 1.3 DEF passes | 2b3e99a, run 27 | closed |
+| RTL | the 1.3 RTL unchanged | n/a | 21 files byte for byte those of the 1.3 copy (`make g150-rtl-check`); a changed file fails | 2b3e99a, runs 25 and 27 | closed |
+| cells | about 31,000, ceiling 62,000 | 32,400 synthesized, 39,880 placed | 33,166 synthesized, 40,577 placed with 1,846 spare and tie cells | 2b3e99a, run 25 | closed |
+| global-route headroom after the tree | overflow 0 (finding J4) | 0/5/10/15% cuts: 1, 1, 15, 108 tracks (1.0) | 0, 1, 73 and 263 tracks; receive column Metal2 at capacity in 31.3% of gcells, Metal3 in 20.0% | 2b3e99a, run 25 | closed |
+| scan | flush through every chain | 565 to 566 flops | chains of 566, 565 (six) and 104 flops, stitched afresh; flush and four-state reset pass | 2b3e99a, run 27 | closed |
+| spare islands (finding K1) | every cell within 150 um of an island of its region | 67 islands, 144.4 um | 71 islands, 147.7 um; revision pairs abut (centres 1.92 um apart); spare report passes | 2b3e99a, run 27 | closed |
+| metal-only rehearsal on the layout | no cell added, frozen base layers | passes (1.2) | passes: 4 spares, one named cut, 12 nets rerouted, 0 cells added or moved (`make g150-rehearsal`) | 2b3e99a, run 26 | closed |
+| DRC, LVS, antennas, IR drop | no marker, 3% | 0 markers, 0.33% | 0 DRC markers, LVS clean (SRAMs as black boxes), antennas pass, IR drop 0.37% (4.48 mV) | 2b3e99a, run 27 | closed |
+| equivalence, coverage, mutants | proved, 90%, 26 of 30 | proved, 100%, 28 of 30 | proved; 100% lines and branches; 28 of 30, 18 of 20 | 2b3e99a, run 27 | closed |
+| hand-off views and LEF pins | agree with sign-off; pins of 1.3 | within 12 ps | within 16 ps of sign-off at every port group, mode and corner; 161 LEF pins equal to 1.3's, a moved pin fails; mask list against 1.3: all 16 masks new, 14 differ (`make handoff HANDOFF_RELEASE=2.0`) | 2b3e99a, run 26 | closed |
+
+### Release 1.3
 
 Figures are those of release 1.3 from the sign-off run from a clean checkout
 of 79505f2 (run 24, `runs/11_g150_prep.rst`, the same as in run 19 of
@@ -109,8 +152,8 @@ Those of 1.2 are in `runs/09_spares.rst`, those of 1.1 in
 | 2.0 timing trial, 1.3 RTL at 6.666 ns (findings J3, J4) | a measurement: deficit of each path group after the tree | every functional group met at the slow corner after the tree: first-tap loop +0.451, R2 update +0.571, add-compare-select +0.278, SRAM read +0.771, LMS +0.352, the rest +0.425 ns; shift-mode reset bound -0.535 ns on 46 endpoints; global-route overflow 0; power estimate about 81.4 mW | 05c2acf, run 22 | measured; the grade is open |
 | hand-off views | agree with sign-off's port timing | within 12 ps at every port group, mode and corner for 1.3 (and for 1.2 in run 17); the check allows 20 ps (`make handoff`); netlist and GDS contain the spares | 9fc72de, run 20 | closed |
 
-What is closed: every target above. What stays open, with its reason in the
-run records:
+What is closed: every target above, and findings J3 to J5 and K1 to K3 of
+the design review. What stays open, with its reason in the run records:
 
 - The scan links that release 1.1 made into the counter's flops stay as they
   are: those of chains 3 to 6 detour 1,052 to 1,895 um from the receive
@@ -137,15 +180,26 @@ run records:
   the bench allows a small offset in the count until the next read after
   RX_EN is cleared.
 - Global-route headroom is about 5% of capacity, first used up in the north
-  band and the receive column, about the same after each ECO.
+  band and the receive column, about the same after each ECO and in 2.0.
 - The hand-off views' check compares port groups, not every port, and leaves
   out the resets and the typical corner.
-- The 2.0 trial went no further than global route. Its slacks are the layout
-  tool's, with placement or global-route wires, and its power is an estimate
-  of the project's own, read 2.8% high against sign-off on 1.3. In shift mode
-  the reset bound of 6.666 ns misses by 0.535 ns after the tree, through a
-  chain of 35 slew buffers that the route stage's repair shortened in 1.0.
-  Findings J3 to J5 stay open for the grade.
+- In 2.0 the worst hold is +0.030 ns, at the fast corner in shift mode from
+  `scan_in[4]` to the scan input of `u_branch_metric.square_symbol_q[1]`;
+  the flow's own extraction had read +0.101 ns there, so the repair's 0.1 ns
+  margin did not carry over. It meets sign-off's limit of 0 and was left.
+- The layout tool warns that switching neighbours could move two upper nets
+  of the 2.0 symbol reset tree by up to 0.66 of the supply. The tree's nets
+  are held against repair, sign-off has no noise check, and this was not
+  analysed further.
+- 2.0 has 71 spare islands where 1.2 has 67; the plan and the coverage rule
+  are the same, and one north island needed a window of 300 x 120 um. The
+  SRAM clock pins (0.325 ns at the slow corner) and the clock-tree cell inputs
+  are reported by the clock report and not held to the 0.15 ns of the
+  register clock pins.
+- The route stage now starts detailed routing with up to 4 tracks over the
+  adjusted capacity where every such edge keeps free tracks; the 2.0 layout
+  did not need it. The power by unit of 2.0 against 1.3 is the project's own
+  estimate with placement wires.
 - The mutant count rests on sign-off proving one draw equivalent within its
   time limit; on a loaded machine it showed 27 of 30 once, still above the
   limit of 26. The noise run now gives the same 8 decoding differences at
@@ -155,17 +209,20 @@ run records:
 
 ## Releases
 
-| release | what | layout commit | sign-off | record | built by |
-|---|---|---|---|---|---|
-| 1.0 | the codec | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13 and 16 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` |
-| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in run 16 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` |
-| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in run 19 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` |
-| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20) | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` |
+| release | what | `sym_clk` | layout commit | sign-off | record | build target | sign-off configuration |
+|---|---|---|---|---|---|---|---|
+| 1.0 | the codec | 7.518 ns (133 MHz) | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13, 16, 24 and 27 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` | `signoff/thp_codec.toml` |
+| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | 7.518 ns | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in runs 16, 24 and 27 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` | `signoff/thp_codec_rx_count.toml` |
+| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24 and 27 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
+| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24 and 27 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
+| 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
 
 The views of each release are the GDS, the abstract LEF with pin antennas,
 the final netlist, Liberty for func and shift at slow and fast, slow and fast
-SPEF, and one SDC per mode. Those of 1.2 and 1.3 contain the spare cells,
-and those of 1.3 come with the list of masks that change from 1.2.
+SPEF, and one SDC per mode. Those of 1.2, 1.3 and 2.0 contain the spare
+cells, those of 1.3 come with the list of masks that change from 1.2, and
+those of 2.0 with its mask list against 1.3 (every mask new) and the check
+that its LEF pins are those of 1.3.
 
 ## Using the repository
 
@@ -178,8 +235,8 @@ test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off checks of the sources (lock, design, testbench, mutants,
-coverage) for release 1.0 and for the copy of the newest release, 1.3, the
-1.3 copy's testbench at a symbol period of 6.666 ns, the RX_COUNT wrap test on
+coverage) for release 1.0 and for the 1.3 copy, the RTL identity check and
+sign-off's testbench at 6.666 ns on the 2.0 copy, the RX_COUNT wrap test on
 the 1.1 copy, the flow through placement with its
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off of the constraints on the placed design. The
@@ -193,14 +250,19 @@ them on every release, so that CI stays within 20 minutes. Other targets:
 | `make eco` | release 1.1: the patched copy, its synthesis, and the ECO on the routed 1.0 database to its GDS (`build/eco`) |
 | `make spares` | release 1.2: the copy with both patches, its synthesis, and the ECO on the routed 1.1 database to its GDS (`build/spares`) |
 | `make rx-lost` | release 1.3: the copy with all three patches, its synthesis, and the metal-only change on the routed 1.2 database to its GDS, with its report (`build/rx_lost`) |
-| `make signoff` | the 1.0 flow and its full sign-off run (`signoff-1.0`), then each later release and its sign-off (`eco-signoff`, `spares-signoff`, `rx-lost-signoff`), each followed by the scan flush, the reset check, the clock report and the routing headroom report, and for 1.2 and 1.3 the spare report; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all four |
-| `make release`, `make release-1.2`, `make release-1.1`, `make release-1.0` | the sign-off release bars of 1.3 or an earlier release on the same build |
-| `make handoff` | the views of release 1.3, their checks against sign-off, and the list of masks that change from 1.2 (`HANDOFF_RELEASE=1.2`, `1.1` or `1.0` for the earlier ones) |
+| `make g150` | release 2.0: the copy with the three patches and `grade/g150.patch`, synthesis at 6.666 ns and the 1.0 flow with the grade's settings, the headroom after the tree, routing, the revision pairs and spare islands, their route, the final database and the GDS (`build/g150`) |
+| `make signoff` | the 1.0 flow and its full sign-off run (`signoff-1.0`), then each later release and its sign-off (`eco-signoff`, `spares-signoff`, `rx-lost-signoff`, `g150-signoff`), each followed by the scan flush, the reset check, the clock report and the routing headroom report, for 1.2, 1.3 and 2.0 the spare report, and for 2.0 the setup by path group and the reset tree report; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all five |
+| `make release-2.0`, `make release`, `make release-1.2`, `make release-1.1`, `make release-1.0` | the sign-off release bars of 2.0, 1.3 or an earlier release on the same build |
+| `make handoff` | the views of release 1.3, their checks against sign-off, and the list of masks that change from 1.2 (`HANDOFF_RELEASE=1.2`, `1.1` or `1.0` for the earlier ones; `2.0` for the grade, with its mask list against 1.3 and the LEF pin check) |
+| `make g150-rtl-check`, `make g150-rtl-check-bad` | the grade's RTL files against the 1.3 copy, byte for byte; a copy with one changed file, which must fail |
+| `make g150-groups`, `make g150-reset-trees`, `make g150-power` | setup by path group and the reset trees of 2.0 with sign-off's extraction; power by unit (own estimate) |
+| `make g150-rehearsal`, `make g150-spare-report` | a metal-only change rehearsed on a copy of the 2.0 layout; the spare report of 2.0 |
+| `make g150-lef-check`, `make g150-lef-check-bad`, `make g150-mask-list-bad`, `make g150-reset-trees-bad` | the 2.0 LEF pins against 1.3's, and a moved pin, which must fail; the new-layout mask list on a metal-only pair, which must fail; the reset tree report on 1.3, which must fail |
 | `make mask-list`, `make mask-list-bad` | the masks that change from the 1.2 to the 1.3 GDS, layer by layer; the same for 1.1 against 1.2, which must fail on base layers |
 | `make spare-report`, `make spare-report-bad` | the spare islands of a layout (`SPARE_USED` names the spares a change used): coverage, ties, stock, clock leaves, route usage; four bad copies, each of which must fail |
 | `make metal-rehearsal`, `make metal-cut-bad` | a metal-only change rehearsed on a scratch copy of the 1.2 layout, with sign-off's frozen, routing and antenna checks; an unlisted cut, which must stop the change |
 | `make eco-source-checks`, `make spares-source-checks`, `make rx-lost-source-checks`, `make rx-count-wrap` | the sign-off checks of the sources of 1.1, 1.2 and 1.3; the RX_COUNT wrap test |
-| `make clock-report` | insertion delay and skew of each clock, and each SRAM's clock lead and input hold, at both corners and modes |
+| `make clock-report` | insertion delay and skew of each clock, the port-register skew against 2% of the period, the clock slew at register clock pins, and each SRAM's clock lead and input hold, at both corners and modes; `make clock-report-bad`, `clock-report-port-bad` and `clock-report-slew-bad` must fail |
 | `make route-margin` | global-route headroom and layer usage by region after the tree (of 1.0; `FLOW_BUILD=build/eco MARGIN_STAGE=eco_place` for 1.1, `FLOW_BUILD=build/spares` for 1.2, `FLOW_BUILD=build/rx_lost MARGIN_STAGE=final` for 1.3) |
 | `make floorplan-picture` | the picture above (`FLOW_BUILD=build/rx_lost`, which rings the used spares; `build/spares` for 1.2, `build/eco` for 1.1, the default for 1.0) |
 | `make sim`, `make unit` | testbench runs and the precoder unit test in the simulator |
