@@ -1,4 +1,4 @@
-include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml"]
+include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml", "signoff/thp_codec.feeds_1.0.toml"]
 name = "thp_codec-g150"
 design = "$sources/design.json"
 

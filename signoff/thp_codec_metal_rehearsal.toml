@@ -1,4 +1,4 @@
-include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml", "signoff/thp_codec.modes.toml"]
+include = ["signoff/thp_codec.limits.toml", "signoff/thp_codec.shared.toml", "signoff/thp_codec.feeds_1.0.toml", "signoff/thp_codec.modes.toml"]
 name = "thp_codec-metal_rehearsal"
 design = "$sources/design.json"
 
