@@ -20,10 +20,11 @@ picture = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash
 stream = klayout -zz -r $(1) $(2) > $(3) 2>&1
 
 # Options of the layout tool's own, which the layout scripts take from the environment: the
-# router's count of the violations in place, extraction for the timer, and an antenna cure by
+# router's count of the violations in place, extraction for the timer, an antenna cure by
 # metal bridges alone, since the router's default cure may add a repeater, which a metal-only
-# change must not.
+# change must not, and the command that gives nets a range of routing layers.
 ROUTER_CHECK_OPTIONS := -check_only
 EXTRACTION_OPTIONS := -for_timing
 METAL_ROUTE_OPTIONS := -bridge_antennas
-export ROUTER_CHECK_OPTIONS EXTRACTION_OPTIONS METAL_ROUTE_OPTIONS
+NET_LAYERS_COMMAND := set_net_routing -layers
+export ROUTER_CHECK_OPTIONS EXTRACTION_OPTIONS METAL_ROUTE_OPTIONS NET_LAYERS_COMMAND
