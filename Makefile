@@ -10,6 +10,8 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/handoff.mk
 include flow/clocks.mk
+include flow/glitch.mk
+include flow/hold_gap.mk
 -include tools/equiv.mk
 include tools/sim.mk
 include tools/activity.mk
@@ -23,17 +25,20 @@ include eco/masks.mk
 include flow/g150_trial.mk
 include grade/g150.mk
 include grade/g150_checks.mk
+include grade/compact.mk
+include grade/compact_checks.mk
+include signoff/feeds.mk
 
-.PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-2.0 handoff
+.PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-2.0 release-3.0 handoff
 
 # Everything that runs on each landing: release 1.0, the sources of 1.3, those of the 150 MHz
-# grade (2.0) and the wrap test of RX_COUNT on the 1.1 sources.
+# grade (2.0) and of the compact (3.0), and the wrap test of RX_COUNT on the 1.1 sources.
 ci: ci-signoff ci-flow equiv early ci-newest rx-count-wrap
 
-# The source checks of 1.3 and of the grade (its RTL identity with 1.3 and the bench at 6.666 ns)
-# run side by side, so that CI stays within 20 minutes.
+# The source checks of 1.3, of the grade (its RTL identity with 1.3 and the bench at 6.666 ns) and
+# of the compact (its RTL identity with 1.3) run side by side, so that CI stays within 20 minutes.
 ci-newest:
-	$(MAKE) --no-print-directory -j 2 rx-lost-source-checks g150-source-checks
+	$(MAKE) --no-print-directory -j 2 rx-lost-source-checks g150-source-checks compact-source-checks
 
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
@@ -60,7 +65,8 @@ unit: precoder-unit
 # ECO on that layout, its sign-off and the same checks, the 1.2 ECO on the 1.1 layout, its
 # sign-off, the same checks and the spare report (eco/eco.mk), and the metal-only change of 1.3
 # on the 1.2 layout with its sign-off and the same checks (eco/rx_lost.mk). Last, the 150 MHz
-# grade (2.0), laid out afresh, its sign-off and the same checks (grade/g150.mk).
+# grade (2.0), laid out afresh, its sign-off and the same checks (grade/g150.mk), and the compact
+# (3.0) in its own outline, with its sign-off and the same checks (grade/compact.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: signoff-1.0
@@ -68,6 +74,7 @@ signoff: signoff-1.0
 	$(MAKE) --no-print-directory spares-signoff
 	$(MAKE) --no-print-directory rx-lost-signoff
 	$(MAKE) --no-print-directory g150-signoff
+	$(MAKE) --no-print-directory compact-signoff
 
 signoff-1.0: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
@@ -75,8 +82,11 @@ signoff-1.0: gds
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics
 	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
 
-# The release bars on the same build, once sign-off has passed: release 1.3, or an earlier one, or
-# the grade (release-2.0)
+# The release bars on the same build, once sign-off has passed: release 1.3, or an earlier one, the
+# grade (release-2.0) or the compact (release-3.0)
+release-3.0:
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_3.0
+
 release-2.0:
 	signoff run $(G150_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_2.0
 
@@ -95,8 +105,8 @@ release-1.0:
 # Views for the chip of release 1.3 from its layout and sign-off run, into build/handoff/1.3;
 # HANDOFF_RELEASE=1.2 or 1.1 gives those of that release into build/handoff/1.2 or 1.1, 1.0
 # those of 1.0 into build/handoff, and 2.0 those of the grade into build/handoff/2.0 with its
-# mask list against 1.3 and the check of its LEF pins. For 1.3 the list of masks that change from
-# 1.2 goes with them.
+# mask list against 1.3 and the check of its LEF pins, and 3.0 those of the compact into
+# build/handoff/3.0 in the same way. For 1.3 the list of masks that change from 1.2 goes with them.
 HANDOFF_RELEASE ?= 1.3
 handoff:
 ifeq ($(HANDOFF_RELEASE),1.0)
@@ -109,6 +119,8 @@ else ifeq ($(HANDOFF_RELEASE),1.2)
 	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(SPARES_BUILD) HANDOFF_BUILD=build/handoff/1.2 SIGNOFF_RUN=$(SPARES_SIGNOFF)
 else ifeq ($(HANDOFF_RELEASE),2.0)
 	$(MAKE) --no-print-directory g150-handoff
+else ifeq ($(HANDOFF_RELEASE),3.0)
+	$(MAKE) --no-print-directory compact-handoff
 else
 	$(MAKE) --no-print-directory rx-lost
 	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(RX_LOST_BUILD) HANDOFF_BUILD=build/handoff/1.3 SIGNOFF_RUN=$(RX_LOST_SIGNOFF)

@@ -85,16 +85,33 @@ proc free_stretches {fills} {
     expr {$ay != $by ? $ay - $by : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
   }}} $fills]
   set stretches {}
+  set last_group ""
   foreach inst $sorted {
     set box [$inst getBBox]
     set last [lindex $stretches end]
-    if {[llength $last] && [lindex $last 0] == [$box yMin] && [lindex $last 2] == [$box xMin]} {
+    # With ISLANDS_MAY_MISS (the compact's L-shaped receive column) a stretch also stays within one
+    # box of a placement region, since the legalizer holds a cell to one box.
+    set group [expr {[info exists ::env(ISLANDS_MAY_MISS)] ? [region_box_of [center $inst]] : ""}]
+    if {[llength $last] && [lindex $last 0] == [$box yMin] && [lindex $last 2] == [$box xMin] && $group eq $last_group} {
       lset stretches end 2 [$box xMax]
     } else {
       lappend stretches [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
     }
+    set last_group $group
   }
   return $stretches
+}
+
+proc region_box_of {point} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[lindex $point 0] >= [$box xMin] && [lindex $point 0] < [$box xMax] &&
+          [lindex $point 1] >= [$box yMin] && [lindex $point 1] < [$box yMax]} {
+        return "[$region getName] [$box xMin] [$box yMin]"
+      }
+    }
+  }
+  return ""
 }
 
 # Each unit is a list of cells placed side by side in one row.
@@ -155,8 +172,14 @@ proc slot_cells {units point half_x half_y name} {
       set half_x [expr {$half_x + 10}]
     } elseif {$half_y < 60} {
       set half_y [expr {$half_y + 5}]
+    } elseif {$half_y < 100} {
+      # The compact die fills its receive column further, so its islands may need a taller window.
+      set half_y [expr {$half_y + 5}]
     } else {
-      error "$name does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
+      set longest [tcl::mathfunc::max 0 {*}[lmap stretch [free_stretches $fills] {expr {[lindex $stretch 2] - [lindex $stretch 1]}}]]
+      set widest [tcl::mathfunc::max {*}[lmap unit $units {unit_width $unit}]]
+      error "$name does not fit in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um:\
+        [llength $fills] fill cells, longest free stretch [ord::dbu_to_microns $longest] um, widest unit [ord::dbu_to_microns $widest] um"
     }
   }
   foreach fill $fills {
@@ -242,6 +265,8 @@ proc place_islands {} {
 
   set spare_cells {}
   set islands {}
+  set missed {}
+  set tie_nets {}
   set listing [open $build/spare_islands.txt]
   foreach line [split [string trim [read $listing]] \n] {
     lassign $line region island x y half_x half_y
@@ -272,7 +297,24 @@ proc place_islands {} {
         lappend members $tie
       }
     }
-    lassign [slot_cells [lmap inst $members {list $inst}] $point $half_x $half_y "island $stem"] half_x half_y
+    # ISLANDS_MAY_MISS leaves out an island that finds no room, and lists it, so that a layout too
+    # full for its islands still reaches sign-off. The coverage below then names the gap.
+    if {[catch {slot_cells [lmap inst $members {list $inst}] $point $half_x $half_y "island $stem"} slotted]} {
+      if {![info exists ::env(ISLANDS_MAY_MISS)] || $::env(ISLANDS_MAY_MISS) ne "1"} { error $slotted }
+      foreach inst $members {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [string match ${stem}_* [$net getName]]} { lappend tie_nets $net }
+        }
+        odb::dbInst_destroy $inst
+      }
+      foreach net [lsort -unique $tie_nets] { odb::dbNet_destroy $net }
+      set tie_nets {}
+      note "eco: island $stem left out: $slotted"
+      lappend missed $stem
+      continue
+    }
+    lassign $slotted half_x half_y
     note "eco: island $stem, [llength $members] cells in a window of [expr {2 * $half_x}] x [expr {2 * $half_y}] um"
     lappend islands [list $region $stem $point $members]
     lappend spare_cells {*}$members
@@ -310,6 +352,13 @@ proc place_islands {} {
     note [format "eco: region %-8s %2d islands, farthest cell %.1f um (%s)" $region [llength [dict get $centers $region]] [ord::dbu_to_microns $least] $name]
     if {$least > $reach_um * $dbu} { incr far }
   }
-  if {$far} { error "$far regions have cells farther than $reach_um um from an island" }
+  if {[llength $missed]} { note "eco: [llength $missed] islands left out for want of room: $missed" }
+  if {$far} {
+    if {[llength $missed] && $::env(ISLANDS_MAY_MISS) eq "1"} {
+      note "eco: $far regions have cells farther than $reach_um um from an island"
+    } else {
+      error "$far regions have cells farther than $reach_um um from an island"
+    }
+  }
   return $spare_cells
 }

@@ -11,6 +11,8 @@ ROW_HEIGHT = 3.78
 PLAN_REACH = 132.0
 WINDOW_HALF_Y = 20.0
 WINDOW_HALVES_X = (20.0, 30.0, 40.0, 50.0)
+# wider windows, tried only where the usual ones leave cells of a region beyond every site
+WIDE_HALVES_X = WINDOW_HALVES_X + (60.0, 80.0, 100.0, 150.0)
 GRID = 6.0
 # stretches of row shorter than a two-input gate take no spare
 SHORTEST = 2.88
@@ -68,7 +70,11 @@ def apart(sites, site):
     return numpy.abs(sites[:, 0] - sites[site, 0]) + numpy.abs(sites[:, 1] - sites[site, 1]) >= APART
 
 
-def plan(region, points, rows, need):
+class Stranded(Exception):
+    pass
+
+
+def plan(region, points, rows, need, halves=WINDOW_HALVES_X):
     points = numpy.array(points)
     xs = numpy.arange(points[:, 0].min(), points[:, 0].max() + GRID, GRID)
     ys = numpy.arange(points[:, 1].min(), points[:, 1].max() + GRID, GRID)
@@ -76,7 +82,7 @@ def plan(region, points, rows, need):
     sites = []
     for y in ys:
         placed = numpy.zeros(len(xs), dtype=bool)
-        for half_x in WINDOW_HALVES_X:
+        for half_x in halves:
             free, flops = room(rows, xs, y, half_x, need["flop"])
             fits = (free >= need["length"]) & (flops >= need["flops"]) & ~placed
             sites.extend((xs[index], y, half_x, free[index]) for index in numpy.flatnonzero(fits))
@@ -100,7 +106,15 @@ def plan(region, points, rows, need):
                 print(f"spare plan: {region:8s} {int(open_cells.sum()):6d} cells left to islands within {REACH:.0f} um")
                 break
         if gain[best] <= 0:
-            sys.exit(f"spare_plan: {int(open_cells.sum())} cells of {region} lie beyond every site")
+            # Where the spacing between islands leaves cells beyond every free site, the nearest
+            # site that reaches them is taken though it lies closer than APART to another island.
+            # A denser layout (the compact die) needs this; the earlier layouts never did.
+            spaced = numpy.where(numpy.isin(numpy.arange(len(sites)), chosen), -1, reach[:, open_cells].sum(axis=1))
+            best = int(numpy.argmax(spaced - sites[:, 2] / 1e3))
+            if spaced[best] <= 0:
+                raise Stranded(f"{int(open_cells.sum())} cells of {region} lie beyond every site")
+            print(f"spare plan: {region:8s} island at ({sites[best, 0]:.0f}, {sites[best, 1]:.0f}) closer than {APART:.0f} um "
+                  f"to another, for {int(spaced[best])} cells beyond every free site")
         chosen.append(best)
         open_cells &= ~reach[best]
         free_sites &= apart(sites, best)
@@ -140,7 +154,15 @@ def main():
     with open(sys.argv[2], "w") as listing:
         total = 0
         for region in sorted(cells):
-            islands = plan(region, cells[region], rows[region], need)
+            try:
+                islands = plan(region, cells[region], rows[region], need)
+            except Stranded as error:
+                print(f"spare plan: {region:8s} {error} with windows up to {2 * WINDOW_HALVES_X[-1]:.0f} um, "
+                      f"planned again with windows up to {2 * WIDE_HALVES_X[-1]:.0f} um")
+                try:
+                    islands = plan(region, cells[region], rows[region], need, WIDE_HALVES_X)
+                except Stranded as again:
+                    sys.exit(f"spare_plan: {again}")
             islands.sort(key=lambda point: (round(point[1] / 100), point[0]))
             for index, (x, y, half_x) in enumerate(islands, 1):
                 listing.write(f"{region} {index} {x:.2f} {y:.2f} {half_x:.0f} {WINDOW_HALF_Y:.0f}\n")

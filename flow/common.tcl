@@ -22,6 +22,10 @@ set scan_equivalents {
 set signal_layers Metal2-Metal5
 # A cut takes a further share of every layer, to measure headroom.
 set routing_adjustment_values {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# ROUTE_ADJUSTMENTS gives other values, as layer and share pairs.
+if {[info exists ::env(ROUTE_ADJUSTMENTS)] && $::env(ROUTE_ADJUSTMENTS) ne ""} {
+  set routing_adjustment_values $::env(ROUTE_ADJUSTMENTS)
+}
 proc routing_adjustments {{cut 0.0}} {
   foreach {layer value} $::routing_adjustment_values {
     set_global_routing_layer_adjustment $layer [expr {$value + $cut}]
@@ -46,6 +50,11 @@ proc route_globally {report args} {
   # A route without overflow keeps the markers of an earlier one and writes them to its report.
   set markers [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+  # ROUTE_CRITICAL_NETS sets the share of nets that the router weighs by slack, which routes
+  # the others round them.
+  if {[info exists ::env(ROUTE_CRITICAL_NETS)] && $::env(ROUTE_CRITICAL_NETS) ne "" && "-end_incremental" ni $args} {
+    lappend args -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
+  }
   utl::teeStringBegin
   global_route -congestion_report_file $report {*}$args
   set log [utl::teeStringEnd]
@@ -314,4 +323,90 @@ proc center_of {inst} {
 
 proc distance_of {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nets that a unit's registers drive into another unit, followed through buffers and inverters
+proc unit_bus_nets {from_pattern to_pattern {below ""}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $from_pattern [$inst getName]]} continue
+    if {$below ne "" && [lindex [$inst getLocation] 1] >= $below} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pending [list [$iterm getNet]]
+      set path {}
+      set reaches 0
+      while {[llength $pending] && [llength $path] < 16} {
+        set pending [lassign $pending net]
+        lappend path $net
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} continue
+          set load [$pin getInst]
+          set master [[$load getMaster] getName]
+          if {[string match $to_pattern [$load getName]]} {
+            set reaches 1
+          } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && [$load getGroup] ne "NULL"} {
+            set out [$load getFirstOutput]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+          }
+        }
+      }
+      if {$reaches} { lappend found {*}$path }
+    }
+  }
+  lsort -unique $found
+}
+
+# Routing plans of the compact die, set before each global route: the metric buses from the branch
+# metrics to add-compare-select, the survivor write buses and bank 0's read words on Metal4 and
+# Metal5 (METRIC_BUS_LAYERS, WRITE_BUS_LAYERS, READ_BUS_LAYERS), so that they leave Metal2 and
+# Metal3 to the local wiring, and double spacing on the nets of SPACED_NETS, which
+# neighbours could otherwise disturb.
+proc plan_routes {} {
+  set block [ord::get_db_block]
+  if {[info exists ::env(METRIC_BUS_LAYERS)] && $::env(METRIC_BUS_LAYERS) ne ""} {
+    set nets [lmap net [unit_bus_nets u_branch_metric* u_acs*] {
+      expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}
+    }]
+    if {![llength $nets]} { error "no metric bus net found" }
+    {*}[tool_options NET_LAYERS_COMMAND] $::env(METRIC_BUS_LAYERS) [get_nets $nets]
+    puts "route plan: [llength $nets] metric bus nets on $::env(METRIC_BUS_LAYERS)"
+  }
+  if {[info exists ::env(WRITE_BUS_LAYERS)] && $::env(WRITE_BUS_LAYERS) ne ""} {
+    set nets [lmap net [unit_bus_nets u_acs* write_entry*] {
+      expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}
+    }]
+    if {![llength $nets]} { error "no survivor write net found" }
+    {*}[tool_options NET_LAYERS_COMMAND] $::env(WRITE_BUS_LAYERS) [get_nets $nets]
+    puts "route plan: [llength $nets] survivor write nets on $::env(WRITE_BUS_LAYERS)"
+  }
+  # Bank 0's read words run west along its strip under the stack to the traceback and the output.
+  if {[info exists ::env(READ_BUS_LAYERS)] && $::env(READ_BUS_LAYERS) ne ""} {
+    set stack_bottom inf
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { set stack_bottom [expr {min($stack_bottom, [lindex [$inst getLocation] 1])}] }
+    }
+    set nets {}
+    foreach unit {u_rx_output* u_traceback*} {
+      lappend nets {*}[unit_bus_nets u_survivor.capture_word* $unit $stack_bottom]
+    }
+    set nets [lsort -unique [lmap net $nets { expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]} }]]
+    if {![llength $nets]} { error "no read word net of bank 0 found" }
+    {*}[tool_options NET_LAYERS_COMMAND] $::env(READ_BUS_LAYERS) [get_nets $nets]
+    puts "route plan: [llength $nets] read word nets of bank 0 on $::env(READ_BUS_LAYERS)"
+  }
+  if {[info exists ::env(SPACED_NETS)] && $::env(SPACED_NETS) ne ""} {
+    set rule [$block findNonDefaultRule double_spacing]
+    if {$rule eq "NULL"} {
+      create_ndr -name double_spacing -spacing *2
+    }
+    set listing [open $::env(SPACED_NETS)]
+    set names [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $listing] ""]]
+    close $listing
+    foreach name $names {
+      if {[$block findNet $name] eq "NULL"} { error "$::env(SPACED_NETS): no net $name" }
+      assign_ndr -ndr double_spacing -net $name
+    }
+    puts "route plan: [llength $names] nets at double spacing"
+  }
 }

@@ -13,7 +13,7 @@ set sram_advance 0.5
 
 # repair settings
 set setup_margin 0.1
-set hold_margin 0.1
+set hold_margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 0.1}]
 
 open_stage place both
 read_constraints $func_sdc

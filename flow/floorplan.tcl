@@ -32,6 +32,14 @@ set west_strip_width 220.0
 set gcell_pitch 7.2
 set west_lane_width 80.0
 set east_lane_width 15.0
+# FLOORPLAN_EAST_LANE widens the lane at the stack's east end and takes it down beside bank 0's
+# strip. The compact's survivor write buses climb there from bank 0's write registers through the
+# narrower receive column, which the wires from the column's lower part also cross.
+set east_lane_down 0
+if {[info exists ::env(FLOORPLAN_EAST_LANE)]} {
+  set east_lane_width $::env(FLOORPLAN_EAST_LANE)
+  set east_lane_down 1
+}
 set north_lane_rows 4
 set bank_index_pattern {bank\D{0,3}(\d)}
 
@@ -167,6 +175,12 @@ set north_area [dict get $unit_area north]
 set receive_area [dict get $unit_area receive]
 set north_height [expr {$north_area * $column_width * $core_height / ($receive_area * $core_width + $north_area * $column_width)}]
 set north_height [snap $north_height $row_height]
+
+# FLOORPLAN_NORTH_FILL sizes the band from its units' area at that fill instead. The compact die's
+# receive column can't be as wide as the band is long, so equal fill would make the band too low.
+if {[info exists ::env(FLOORPLAN_NORTH_FILL)]} {
+  set north_height [snap_up [expr {$north_area / ($::env(FLOORPLAN_NORTH_FILL) * $core_width)}] $row_height]
+}
 set north_ly [expr {$core_uy - $north_height}]
 
 # Given pins stay where they are, so the band reaches down past the lowest payload-in or
@@ -213,10 +227,20 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # that no rail-to-strap vias take their tracks. The east-west wires that pass north of the stack
 # crowded the gcells along its top where they cross the straps, so a lane runs there too.
 set north_lane_uy [expr {$stack_top + $macro_halo + $north_lane_rows * $row_height}]
-set lanes [list \
+set lanes {}
+
+# FLOORPLAN_WEST_TURN gives bank 0's read words a lane for their turn at the west end: from the west
+# lane down past bank 0's strip into the top rows of the south region, and this far into the strip.
+# In the compact the south region is full enough that the words found no room there.
+if {[info exists ::env(FLOORPLAN_WEST_TURN)]} {
+  set turn_rows 4
+  lappend lanes [list [expr {$stack_x - $west_lane_width}] [expr {$bank0_strip_ly - $turn_rows * $row_height}] \
+    [expr {$stack_x + $::env(FLOORPLAN_WEST_TURN)}] $stack_bottom]
+}
+lappend lanes \
   [list [expr {$stack_x - $west_lane_width}] $stack_bottom $stack_x $stack_top] \
-  [list $stack_ux $stack_bottom [expr {$stack_ux + $east_lane_width}] $stack_top] \
-  [list [expr {$stack_x - $west_lane_width}] $stack_top [expr {$stack_ux + $east_lane_width}] $north_lane_uy]]
+  [list $stack_ux [expr {$east_lane_down ? $bank0_strip_ly : $stack_bottom}] [expr {$stack_ux + $east_lane_width}] $stack_top] \
+  [list [expr {$stack_x - $west_lane_width}] $stack_top [expr {$stack_ux + $east_lane_width}] $north_lane_uy]
 foreach lane $lanes {
   lassign $lane lane_lx lane_ly lane_ux lane_uy
   foreach row [$block getRows] {
@@ -264,12 +288,26 @@ foreach band $hold_bands {
   create_blockage -soft -region $band
 }
 
+# FLOORPLAN_RECEIVE_FILL makes the receive column an L for a die too narrow for the whole column
+# east of the stack. Its lower part lies under the stack's east end, as high as the south region,
+# and as wide as the column's units need at that fill.
+set south_ux $column_lx
+set receive_boxes [list [list $column_lx $core_ly $core_ux $north_ly]]
+if {[info exists ::env(FLOORPLAN_RECEIVE_FILL)]} {
+  set column_target [expr {$receive_area / $::env(FLOORPLAN_RECEIVE_FILL)}]
+  set lower_area [expr {$column_target - $column_width * ($north_ly - $core_ly)}]
+  if {$lower_area > 0} {
+    set south_ux [snap_down [expr {$column_lx - $lower_area / ($south_uy - $core_ly)}] $gcell_pitch]
+    lappend receive_boxes [list $south_ux $core_ly $column_lx $south_uy]
+  }
+}
+
 # The keep-out over the stack joins the north band, and the west strip reaches the stack, so that
 # no row but the hold rows lies outside a region.
 set region_boxes [dict create \
   north   [list [list $core_lx $north_ly $core_ux $core_uy] [list $stack_x $stack_top $stack_ux $north_ly]] \
-  receive [list [list $column_lx $core_ly $core_ux $north_ly]] \
-  south   [list [list $core_lx $core_ly $column_lx $south_uy]] \
+  receive $receive_boxes \
+  south   [list [list $core_lx $core_ly $south_ux $south_uy]] \
   west    [list [list $core_lx $south_uy $stack_x $north_ly]] \
   stack   $stack_boxes]
 
@@ -423,5 +461,9 @@ puts [format "floorplan: %.0f um2 of the core (%.1f%%) lie outside the regions a
   $glue_area [expr {100 * $glue_area / ($core_width * $core_height)}]]
 puts [format "floorplan: north band %.2f um high, receive column %.2f um wide, south region %.2f um high, stack at x %.2f from y %.2f to %.2f" \
   $north_height $column_width [expr {$south_uy - $core_ly}] $stack_x $stack_bottom $stack_top]
+if {$south_ux != $column_lx} {
+  puts [format "floorplan: receive column's lower part %.2f x %.2f um under the stack's east end, south region %.2f um wide" \
+    [expr {$column_lx - $south_ux}] [expr {$south_uy - $core_ly}] [expr {$south_ux - $core_lx}]]
+}
 
 save_stage floorplan

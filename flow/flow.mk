@@ -21,10 +21,28 @@ FLOOR_CHECK := scripts/check_floorplan.tcl
 # Settings of a speed grade (SYM_CLK_PERIOD and CROSSING_BOUND, read by the constraints), a given
 # outline (FLOORPLAN_OUTLINE, read by the floorplan), planned reset trees (RESET_TREE_FANOUT, read
 # by detailed placement) and port registers held to the mean (PORT_REGISTER_SKEW, read by the
-# tree stage). Release 1.0 sets none of them.
+# tree stage). The compact die adds the fills of the north band and the receive column
+# (FLOORPLAN_NORTH_FILL, FLOORPLAN_RECEIVE_FILL), the lanes at the stack's ends (FLOORPLAN_EAST_LANE,
+# FLOORPLAN_WEST_TURN), the placer's share of routing capacity (PLACEMENT_ROUTE_TARGET), the hold
+# margin of repair (HOLD_REPAIR_MARGIN), the router's layer adjustments, slack weighting and
+# allowance over the adjusted capacity (ROUTE_ADJUSTMENTS, ROUTE_CRITICAL_NETS, ROUTE_OVER_CAPACITY),
+# the layers of the metric, write and read buses (METRIC_BUS_LAYERS, WRITE_BUS_LAYERS,
+# READ_BUS_LAYERS), nets at double spacing (SPACED_NETS), islands that may be left out
+# (ISLANDS_MAY_MISS) and the floorplan check's region limits (FLOOR_REGION_LIMIT,
+# FLOOR_FINAL_REGION_LIMIT). Release 1.0 sets none of them.
 FLOW_SETTINGS = $(strip $(if $(SYM_CLK_PERIOD),period $(SYM_CLK_PERIOD)) $(if $(CROSSING_BOUND),crossing $(CROSSING_BOUND)) \
   $(if $(FLOORPLAN_OUTLINE),outline $(FLOORPLAN_OUTLINE)) $(if $(RESET_TREE_FANOUT),reset tree $(RESET_TREE_FANOUT)) \
-  $(if $(PORT_REGISTER_SKEW),port skew $(PORT_REGISTER_SKEW)))
+  $(if $(PORT_REGISTER_SKEW),port skew $(PORT_REGISTER_SKEW)) $(if $(FLOORPLAN_NORTH_FILL),north fill $(FLOORPLAN_NORTH_FILL)) \
+  $(if $(FLOORPLAN_RECEIVE_FILL),receive fill $(FLOORPLAN_RECEIVE_FILL)) $(if $(HOLD_REPAIR_MARGIN),hold margin $(HOLD_REPAIR_MARGIN)) \
+  $(if $(ROUTE_OVER_CAPACITY),over capacity $(ROUTE_OVER_CAPACITY)) $(if $(SPACED_NETS),spaced nets $(SPACED_NETS)) \
+  $(if $(METRIC_BUS_LAYERS),metric buses $(METRIC_BUS_LAYERS)) \
+  $(if $(WRITE_BUS_LAYERS),write buses $(WRITE_BUS_LAYERS)) \
+  $(if $(ROUTE_ADJUSTMENTS),adjustments $(ROUTE_ADJUSTMENTS)) \
+  $(if $(FLOORPLAN_EAST_LANE),east lane $(FLOORPLAN_EAST_LANE)) \
+  $(if $(PLACEMENT_ROUTE_TARGET),route target $(PLACEMENT_ROUTE_TARGET)) $(if $(FLOOR_REGION_LIMIT),region limit $(FLOOR_REGION_LIMIT)) \
+  $(if $(READ_BUS_LAYERS),read buses $(READ_BUS_LAYERS)) $(if $(FLOORPLAN_WEST_TURN),west turn $(FLOORPLAN_WEST_TURN)) \
+  $(if $(ROUTE_CRITICAL_NETS),critical nets $(ROUTE_CRITICAL_NETS)) \
+  $(if $(ISLANDS_MAY_MISS),islands may miss) $(if $(FLOOR_FINAL_REGION_LIMIT),final region limit $(FLOOR_FINAL_REGION_LIMIT)))
 
 # $(call run_stage,NAME,INPUTS,OUTPUT,COMMAND). A stage runs again only when the hash of its input
 # files, the tool versions and the settings differs from the one stored by its last good run, or
@@ -115,8 +133,10 @@ flow-timing:
 	$(call run_stage,timing_$(CHECKPOINT)_func_fast,$(TIMING_INPUTS) $(FUNC_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_func_fast.summary.txt,$(call timing_stage,$(CHECKPOINT),func,fast))
 	$(call run_stage,timing_$(CHECKPOINT)_shift_fast,$(TIMING_INPUTS) $(SHIFT_SDC),$(FLOW_REPORTS)/$(CHECKPOINT)_shift_fast.summary.txt,$(call timing_stage,$(CHECKPOINT),shift,fast))
 
+# FLOOR_FINAL_REGION_LIMIT, where set, bounds the regions of the final layout instead.
+FLOOR_STAGE_LIMIT = $(if $(and $(FLOOR_FINAL_REGION_LIMIT),$(filter final,$(CHECKPOINT))),FLOOR_REGION_LIMIT=$(FLOOR_FINAL_REGION_LIMIT))
 flow-check:
-	$(call run_stage,check_$(CHECKPOINT),$(FLOOR_CHECK_DESIGN) $(FLOOR_CHECK) scripts/spare_cells.tcl,$(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt,CHECK_DESIGN=$(FLOOR_CHECK_DESIGN) $(call layout,$(FLOOR_CHECK),$(FLOW_LOGS)/check_$(CHECKPOINT).log) && grep -E '^(ok|MISS) |misses' $(FLOW_LOGS)/check_$(CHECKPOINT).log > $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt)
+	$(call run_stage,check_$(CHECKPOINT),$(FLOOR_CHECK_DESIGN) $(FLOOR_CHECK) scripts/spare_cells.tcl,$(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt,CHECK_DESIGN=$(FLOOR_CHECK_DESIGN) $(FLOOR_STAGE_LIMIT) $(call layout,$(FLOOR_CHECK),$(FLOW_LOGS)/check_$(CHECKPOINT).log) && grep -E '^(ok|MISS) |misses' $(FLOW_LOGS)/check_$(CHECKPOINT).log > $(FLOW_REPORTS)/$(CHECKPOINT)_floorplan_check.txt)
 
 flow-picture:
 	$(call run_stage,picture,$(PLACED_DEF) flow/image.tcl $(FLOW_COMMON),$(FLOW_REPORTS)/thp_codec_placed.png,IMAGE_STAGE=place $(call picture,flow/image.tcl,$(FLOW_LOGS)/picture.log))

@@ -23,7 +23,14 @@ set_placement_padding -instances [get_cells $spread_cells] -left $spread_sites -
 
 # The regions fill the core, and the placer would put cells of its own buffering outside every
 # region, so it leaves the netlist alone. Repair follows once the chains are stitched.
-global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
+# PLACEMENT_ROUTE_TARGET lowers the share of routing capacity that the placer fills before it
+# swells cells, for a die where the route has little headroom.
+set routability_options {}
+if {[info exists ::env(PLACEMENT_ROUTE_TARGET)] && $::env(PLACEMENT_ROUTE_TARGET) ne ""} {
+  set routability_options [list -routability_target_rc_metric $::env(PLACEMENT_ROUTE_TARGET)]
+}
+global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0 \
+  {*}$routability_options
 
 # Capture registers sit at their SRAM output pins, because a read leaves about 1.5 ns for wire
 # and setup. They move there after global placement, with a buffer that repair put before one,

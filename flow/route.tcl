@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 set setup_margin 0.05
 set hold_margin 0.1
+# HOLD_REPAIR_MARGIN covers the gap between the layout tool's extraction and sign-off's. The tree
+# stage takes it, and so does the repair on extracted wires after detailed routing. The repair on
+# global routes keeps 0.1, since the overflow check follows it and later repair catches up.
+set routed_hold_margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : $hold_margin}]
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -16,6 +20,7 @@ set congestion_report $build/reports/route_congestion.txt
 # Global route with the detailed router's share of each layer held back. Routing goes on only
 # from a global route without overflow.
 routing_adjustments
+plan_routes
 lassign [route_globally $congestion_report -allow_congestion] edges tracks
 puts "global route: $edges gcell edges over capacity, overflow $tracks tracks"
 
@@ -45,7 +50,7 @@ report_worst_slack -min
 # The adjustments hold back part of each layer for the detailed router. A few tracks over them,
 # on edges that all keep free tracks, are left to that router, whose violations the final stage
 # counts. More than that, or an edge with no free track, stops here.
-set free_overflow_limit 4
+set free_overflow_limit [expr {[info exists ::env(ROUTE_OVER_CAPACITY)] ? $::env(ROUTE_OVER_CAPACITY) : 4}]
 if {$tracks > 0} {
   save_stage route_global
   if {$full > 0 || $tracks > $free_overflow_limit} {
@@ -71,7 +76,7 @@ detailed_route {*}$route_options -verbose 1
 # hold times near 1 ns at the slow corner, loses some 0.25 ns from the estimate to the extracted
 # wires.
 restore_cut_resistances
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $route_options
 
 # Fill, then the router once more to clear anything the fill or the repair left. No decap cells,

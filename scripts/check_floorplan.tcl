@@ -4,11 +4,11 @@
 
 # targets
 set region_names {north receive west south stack}
-set region_utilization_limit 0.70
+set region_utilization_limit [expr {[info exists ::env(FLOOR_REGION_LIMIT)] ? $::env(FLOOR_REGION_LIMIT) : 0.70}]
 set macro_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set bank_index_pattern {bank\D{0,3}(\d)}
 set bank_orientations {R0 MX R0 MX R0}
-set stack_west {220.0 240.0}
+set stack_west [expr {[info exists ::env(FLOOR_STACK_WEST)] ? $::env(FLOOR_STACK_WEST) : {220.0 240.0}}]
 set back_to_back_gap 2.0
 set macro_keepout 1.9
 set channel_rows_least 8

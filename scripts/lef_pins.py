@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Pins of two LEF abstracts of thp_codec compared: names, direction, use, layers and shapes"""
+"""Pins of two LEF abstracts of thp_codec compared: names, direction, use, layers and shapes.
+
+With --outline-change the candidate has a die of its own: its signal pins must keep their edges and
+their order along each edge, and the west and east ones their heights, while its supply straps
+are only counted.
+"""
 
 import argparse
 import collections
@@ -262,15 +267,152 @@ def compare(arguments):
     return 0
 
 
+EDGES = ("west", "east", "south", "north")
+SUPPLY_USES = ("POWER", "GROUND")
+
+
+def pin_edge(name, pin, size):
+    """Edge that the pin's shapes touch, and their lower left corner"""
+    shapes = [shape for port in pin["ports"] for shape in port if shape[1] == "RECT"]
+    if not shapes or len(shapes) != sum(len(port) for port in pin["ports"]):
+        raise RuntimeError("pin %s: shapes other than rectangles" % name)
+    x_low = min(shape[3][0] for shape in shapes)
+    y_low = min(shape[3][1] for shape in shapes)
+    x_high = max(shape[3][2] for shape in shapes)
+    y_high = max(shape[3][3] for shape in shapes)
+    touched = [edge for edge, touches in zip(EDGES, (x_low == 0, x_high == size[0], y_low == 0, y_high == size[1]))
+               if touches]
+    return (touched[0] if len(touched) == 1 else None), (x_low, y_low), shapes
+
+
+def moved(shapes, dx, dy):
+    return sorted((layer, kind, mask, (numbers[0] + dx, numbers[1] + dy, numbers[2] + dx, numbers[3] + dy))
+                  for layer, kind, mask, numbers in shapes)
+
+
+def edge_order(places):
+    """Names on each edge, west and east from south to north, south and north from west to east"""
+    order = {edge: [] for edge in EDGES}
+    for name, (edge, corner, _) in places.items():
+        order[edge].append((corner[1] if edge in ("west", "east") else corner[0], name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}
+
+
+def compare_outline(arguments):
+    say("lef pins of %s, outline change" % arguments.macro)
+    macros = []
+    for role, path in (("reference", arguments.reference), ("candidate", arguments.candidate)):
+        macro = read_lef(path, arguments.macro)
+        if macro["size"] is None:
+            raise RuntimeError("%s gives no SIZE" % path)
+        origin = tuple(Decimal(value) for value in macro["origin"])
+        if origin != (0, 0):
+            raise RuntimeError("%s has its origin at (%s %s)" % ((path,) + tuple(text(value) for value in origin)))
+        say("%-9s %s: %s, %s x %s um" % ((role, path, counted(len(macro["pins"]), "pin"))
+                                         + tuple(text(value) for value in macro["size"])))
+        macros.append(macro)
+    reference, candidate = macros
+    failures = []
+
+    signals = [name for name, pin in reference["pins"].items() if pin["use"] not in SUPPLY_USES]
+    supplies = [name for name, pin in reference["pins"].items() if pin["use"] in SUPPLY_USES]
+    if not signals:
+        failures.append("FAIL pins: the reference has no signal pin")
+    for name in candidate["pins"]:
+        if name not in reference["pins"]:
+            failures.append("FAIL pin %s: only in the candidate" % name)
+    for name in reference["pins"]:
+        if name not in candidate["pins"]:
+            failures.append("FAIL pin %s: only in the reference" % name)
+
+    # edges and places of the signal pins
+    places = ({}, {})
+    for name in signals:
+        if name not in candidate["pins"]:
+            continue
+        for side, macro in enumerate((reference, candidate)):
+            pin = macro["pins"][name]
+            places[side][name] = pin_edge(name, pin, macro["size"])
+            if places[side][name][0] is None:
+                failures.append("FAIL pin %s: on no single edge of the %s" % (name, ("reference", "candidate")[side]))
+    common = [name for name in places[0] if places[0][name][0] and places[1][name][0]]
+
+    for name in common:
+        before, after = reference["pins"][name], candidate["pins"][name]
+        for key in ("direction", "use"):
+            if before[key] != after[key]:
+                failures.append("FAIL pin %s: %s %s, %s in the candidate" % (name, key, before[key], after[key]))
+        (edge, corner, shapes), (new_edge, new_corner, new_shapes) = places[0][name], places[1][name]
+        if edge != new_edge:
+            failures.append("FAIL pin %s: on the %s edge, the reference has it on the %s edge" % (name, new_edge, edge))
+            continue
+        if edge in ("west", "east") and corner[1] != new_corner[1]:
+            failures.append("FAIL pin %s: at y = %s um on the %s edge, the reference at y = %s um"
+                            % (name, text(new_corner[1]), edge, text(corner[1])))
+            continue
+        if moved(shapes, new_corner[0] - corner[0], new_corner[1] - corner[1]) != sorted(new_shapes):
+            failures.append("FAIL pin %s: its shapes differ in layer or size: %s against %s"
+                            % (name, "; ".join(shape_text(shape) for shape in sorted(new_shapes)[:2]),
+                               "; ".join(shape_text(shape) for shape in sorted(shapes)[:2])))
+
+    # order along each edge
+    orders = [edge_order({name: places[side][name] for name in common}) for side in (0, 1)]
+    say()
+    say("%-6s %5s  %-22s %s" % ("edge", "pins", "first", "last"))
+    for edge in EDGES:
+        before, after = orders[0][edge], orders[1][edge]
+        if before:
+            say("%-6s %5d  %-22s %s" % (edge, len(before), before[0], before[-1]))
+        start = "at its %s end" % ("south" if edge in ("west", "east") else "west")
+        after_previous = {name: ("after " + after[index - 1] if index else start) for index, name in enumerate(after)}
+        for index, name in enumerate(before):
+            previous = "after " + before[index - 1] if index else start
+            if name in after_previous and after_previous[name] != previous:
+                failures.append("FAIL pin %s: out of order on the %s edge, %s, the reference %s"
+                                % (name, edge, after_previous[name], previous))
+
+    # supply straps, which the narrower die has fewer of
+    say()
+    say("%-6s %-10s %9s %9s" % ("supply", "layers", "reference", "candidate"))
+    straps = []
+    for name in supplies:
+        if name not in candidate["pins"]:
+            continue
+        before, after = reference["pins"][name], candidate["pins"][name]
+        for key in ("direction", "use"):
+            if before[key] != after[key]:
+                failures.append("FAIL pin %s: %s %s, %s in the candidate" % (name, key, before[key], after[key]))
+        layers, new_layers = pin_layers(before), pin_layers(after)
+        counts = [sum(len(port) for port in pin["ports"]) for pin in (before, after)]
+        say("%-6s %-10s %9d %9d" % (name, " ".join(new_layers), counts[0], counts[1]))
+        straps.append("%s %d to %d" % (name, counts[0], counts[1]))
+        if layers != new_layers:
+            failures.append("FAIL pin %s: on %s, the reference on %s" % (name, " ".join(new_layers), " ".join(layers)))
+        if not counts[1]:
+            failures.append("FAIL pin %s: no straps in the candidate" % name)
+
+    say()
+    for failure in failures:
+        say(failure)
+    if failures:
+        say("lef pins: FAIL %s" % counted(len(failures), "difference"))
+        return 1
+    say("lef pins: PASS %s on the same edges in the same order, west and east ones at the same heights; "
+        "supply straps %s" % (counted(len(common), "signal pin"), ", ".join(straps)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="LEF abstract of the earlier release")
     parser.add_argument("candidate", help="LEF abstract to check against it")
     parser.add_argument("--report", required=True)
     parser.add_argument("--macro", default="thp_codec")
+    parser.add_argument("--outline-change", action="store_true",
+                        help="the candidate's die differs: compare edges, order along them and heights")
     arguments = parser.parse_args()
     try:
-        status = compare(arguments)
+        status = compare_outline(arguments) if arguments.outline_change else compare(arguments)
     except Exception as error:
         say("FAIL error: %s: %s" % (type(error).__name__, error))
         say("lef pins: FAIL the comparison did not finish")

@@ -25,6 +25,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route margin: wires of $unwired nets removed before routing"
+plan_routes
 
 foreach cut $cuts {
   routing_adjustments $cut
