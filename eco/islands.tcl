@@ -65,7 +65,9 @@ foreach inst $revision_cells { $inst setDoNotTouch 1 }
 
 set spare_cells [place_islands]
 
-# Fill back, new fill, and a new global route of the touched nets
+# Fill back, new fill, and a new global route of the touched nets, with the island nets that the
+# glitch check found too exposed at double spacing
+space_nets 1
 reroute_touched [finish_placement [concat $revision_cells $spare_cells]]
 
 save_stage islands

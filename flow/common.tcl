@@ -395,6 +395,14 @@ proc plan_routes {} {
     {*}[tool_options NET_LAYERS_COMMAND] $::env(READ_BUS_LAYERS) [get_nets $nets]
     puts "route plan: [llength $nets] read word nets of bank 0 on $::env(READ_BUS_LAYERS)"
   }
+  space_nets
+}
+
+# Double spacing on the nets that SPACED_NETS lists. Nets of the spare islands exist only once the
+# island stage has placed them, so the route stage passes over names it doesn't find and the island
+# stage, which calls this with EVERY set, requires them all.
+proc space_nets {{every 0}} {
+  set block [ord::get_db_block]
   if {[info exists ::env(SPACED_NETS)] && $::env(SPACED_NETS) ne ""} {
     set rule [$block findNonDefaultRule double_spacing]
     if {$rule eq "NULL"} {
@@ -403,10 +411,16 @@ proc plan_routes {} {
     set listing [open $::env(SPACED_NETS)]
     set names [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $listing] ""]]
     close $listing
+    set spaced 0
     foreach name $names {
-      if {[$block findNet $name] eq "NULL"} { error "$::env(SPACED_NETS): no net $name" }
+      if {[$block findNet $name] eq "NULL"} {
+        if {$every} { error "$::env(SPACED_NETS): no net $name" }
+        continue
+      }
       assign_ndr -ndr double_spacing -net $name
+      incr spaced
     }
-    puts "route plan: [llength $names] nets at double spacing"
+    puts "route plan: $spaced of [llength $names] listed nets at double spacing"
   }
 }
+

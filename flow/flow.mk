@@ -101,7 +101,7 @@ cts: place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-record CHECKPOINT=cts
 
 route: cts
-	$(call run_stage,route,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/route.def,$(call layout,flow/route.tcl,$(FLOW_LOGS)/route.log))
+	$(call run_stage,route,$(FLOW_BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_COMMON) $(SPACED_NETS),$(FLOW_BUILD)/route.def,$(call layout,flow/route.tcl,$(FLOW_LOGS)/route.log))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flow-timing flow-record CHECKPOINT=route
 
 final: route

@@ -37,9 +37,11 @@ COMPACT_HOLD_MARGIN := 0.19
 #   the write buses climb, and a turn at the west end for bank 0's read words.
 # - The placer swells cells where routes would fill more than 90% of the capacity.
 # - Islands that find no room in the full receive column are left out and listed.
+# - The nets that the glitch check found over its bar get double spacing (flow/compact_spaced_nets.txt).
 COMPACT_ROUTE_PLAN := METRIC_BUS_LAYERS=Metal4-Metal5 WRITE_BUS_LAYERS=Metal4-Metal5 READ_BUS_LAYERS=Metal4-Metal5 \
   ROUTE_ADJUSTMENTS="Metal2 0.40 Metal3 0.40 Metal4 0.15 Metal5 0.15" ROUTE_CRITICAL_NETS=0 \
-  FLOORPLAN_EAST_LANE=36.0 FLOORPLAN_WEST_TURN=36.0 PLACEMENT_ROUTE_TARGET=0.9 ISLANDS_MAY_MISS=1
+  FLOORPLAN_EAST_LANE=36.0 FLOORPLAN_WEST_TURN=36.0 PLACEMENT_ROUTE_TARGET=0.9 ISLANDS_MAY_MISS=1 \
+  SPACED_NETS=flow/compact_spaced_nets.txt
 
 # The plan asks for a global route without overflow before detailed routing. The floorplans and
 # wiring plans tried came down to 1 to 7 tracks at the stack's corners, so the route stage leaves

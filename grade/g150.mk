@@ -30,7 +30,7 @@ $(G150_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(G150_PATCH) desi
 # Only with the grade's settings: the 1.0 flow to the tree, the headroom of its global route, then
 # routing, the spare islands and revision pairs on the routed database, their route, the final
 # database and the GDS.
-G150_ISLAND_INPUTS := $(FLOW_BUILD)/route.odb eco/islands.tcl eco/island_lib.tcl eco/eco_lib.tcl eco/spare_plan.py $(FLOW_COMMON)
+G150_ISLAND_INPUTS = $(FLOW_BUILD)/route.odb eco/islands.tcl eco/island_lib.tcl eco/eco_lib.tcl eco/spare_plan.py $(FLOW_COMMON) $(SPACED_NETS)
 
 g150-stages: cts
 	$(MAKE) --no-print-directory route-margin MARGIN_STAGE=cts
