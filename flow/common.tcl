@@ -423,4 +423,3 @@ proc space_nets {{every 0}} {
     puts "route plan: $spaced of [llength $names] listed nets at double spacing"
   }
 }
-

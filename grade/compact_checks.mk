@@ -53,3 +53,14 @@ compact-lef-check-bad:
 	$(call compact_lef_bad,tests/cases/compact_lef_pin_off_height.sed,rx_sym_i[0])
 	$(call compact_lef_bad,tests/cases/compact_lef_pin_out_of_order.sed,sym_clk)
 	@echo "compact-lef-check-bad: the check fails on each moved pin, as it must"
+
+# Metal-only rehearsal on a scratch copy of the compact's final database, then the spare report of
+# the result with the spares that the rehearsal took
+COMPACT_REHEARSAL := build/compact_rehearsal
+.PHONY: compact-rehearsal
+compact-rehearsal:
+	$(MAKE) --no-print-directory metal-rehearsal METAL_BUILD=$(COMPACT_REHEARSAL) METAL_START=$(COMPACT_BUILD)/final.odb \
+	  METAL_FROZEN_START=$(COMPACT_BUILD)/results/final.def METAL_SOURCES=$(COMPACT_SOURCES) \
+	  TOOL_THREADS=$(COMPACT_CHECK_THREADS) SIGNOFF_CORES=$(COMPACT_CHECK_THREADS)
+	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(COMPACT_REHEARSAL)/final.odb \
+	  SPARE_USED=$(COMPACT_REHEARSAL)/used_spares.txt SPARE_BUILD=$(COMPACT_REHEARSAL)/spare_report SPARE_THREADS=$(COMPACT_CHECK_THREADS)

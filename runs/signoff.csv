@@ -16,6 +16,23 @@ thp_codec,setup_slack_ns,0.251344
 thp_codec,synth_cells,32245
 thp_codec,timed_endpoints,24898
 thp_codec,wire_length_um,2.12772e+06
+thp_codec-compact,bench_rx_latency_cycles,265
+thp_codec-compact,bench_rx_payload_mbps,931.1
+thp_codec-compact,bench_tx_latency_cycles,3
+thp_codec-compact,bench_tx_payload_mbps,931.1
+thp_codec-compact,cell_area_um2,642287
+thp_codec-compact,core_area_um2,1.29106e+06
+thp_codec-compact,die_area_um2,1.3412e+06
+thp_codec-compact,excepted_endpoints,9294
+thp_codec-compact,exceptions,16
+thp_codec-compact,hold_slack_ns,0.183519
+thp_codec-compact,max_delays_ns,7.5
+thp_codec-compact,period_ns,7.518
+thp_codec-compact,power_mw,73.869
+thp_codec-compact,setup_slack_ns,0.323693
+thp_codec-compact,synth_cells,32400
+thp_codec-compact,timed_endpoints,25104
+thp_codec-compact,wire_length_um,2.32772e+06
 thp_codec-g150,bench_rx_latency_cycles,265
 thp_codec-g150,bench_rx_payload_mbps,1050.1
 thp_codec-g150,bench_tx_latency_cycles,3
