@@ -579,3 +579,83 @@ configurations and the sign-off command's notes. That reading gave K1 to K3.
      - closed: ``signoff/thp_codec_g150.toml`` from a shell without either
        setting gives ``period_ns`` 6.666 and bounds the reset paths at
        6.666 ns; 1.0 to 1.3 sign off unchanged (runs 26 and 27)
+
+Release 3.0 plan
+~~~~~~~~~~~~~~~~
+
+Release 3.0 puts the 1.3 codec at 133 MHz into the narrower slot of a
+cost-reduced chip: a die of 1,344.00 x 997.92 um. The plan was read against
+the requirements, the locked limits, the floorplan script and its check, the
+power and route scripts, the feed-point generator, the sign-off
+configurations, the specification, the run records of the first floorplans,
+closure and 2.0, and the sign-off command's notes. The reading gave L1 to L4.
+It found the die and core arithmetic (a core of 1,291,061 um2), the
+utilization of about 61% at the start, the pins' heights against the stack,
+the room for the 97 south pins, the period, power, IR and cell budgets, the
+modes of 1.0 to 1.3 and the CI time sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan took the 152.64 um out of the west strip. The strip's width
+       is set by wires: the 285 read bits need about 120 um of vertical
+       tracks and the turns an 80 um lane without rows, and a 100 um strip
+       overflowed on 777 gcell edges in the first floorplan. Keeping the
+       strip leaves a 319 x 752 um receive column, 85% full, beyond the
+       floorplan check's 70% region limit.
+     - high
+     - The strip and the stack's distance from the west edge stay as in
+       1.0. The receive column becomes an L whose lower part lies under the
+       stack's east end, each region sized from its units' synthesized area,
+       and the floorplan check takes the compact's bounds as settings.
+     - open: every region within 70% when placed (north 59.9, receive
+       68.2, south 62.0%); after the tree the global route is 1, 8, 12 and
+       69 tracks over at cuts of 0, 5, 10 and 15%, but the route stage ends 3
+       tracks over at the stack's corners, left to the detailed router,
+       which ends without violations (runs 28 and 29)
+   * - L2
+     - The ``[power]`` feed points of the 1.0 die sit in the shared settings
+       that every configuration includes, and included files add up, so the
+       compact can't replace them, and 18 of them lie beyond its die.
+       Leaving the shared file out drops the macro, scan, unread-input and
+       crossing entries.
+     - high
+     - The feed points move to one file per outline, both written by
+       ``scripts/power_sources.py``, and the compact includes the shared
+       settings and its own file.
+     - closed: ``signoff validate`` passes on all eight configurations, the
+       1.0 file equals the old table, ``ir`` gives 0.328% on 1.0 and 0.373%
+       on 2.0 as recorded (run 28), and the compact's ``ir`` at its own 157
+       points gives 0.39% (run 29)
+   * - L3
+     - The area goal alone doesn't hold the die to the slot: ten outlines on
+       the site and row grid fall in the range, among them 1,333.92 x
+       1,005.48 um, which keeps the west and east pins at 1.3's heights but
+       is 7.56 um taller than the slot.
+     - medium
+     - The locked limits also bound ``die_width_um`` to 1,344.00 and
+       ``die_height_um`` to 997.92.
+     - closed: ``die_width_um`` 1,344.00 and ``die_height_um`` 997.92 pass
+       on the compact (run 29)
+   * - L4
+     - The crosstalk warning of 2.0 had no cure and no bar. The layout tool
+       has no shielding command, wider spacing takes tracks in a block with
+       little headroom, and nothing would fail ``make signoff`` on a glitch.
+     - medium
+     - A bar of 20% of the supply at any ``RESET_B`` or clock pin, on
+       sign-off's extraction at the fast corner, with a check of our own that
+       fails on a miss, a net without parasitics or an unread report. Double
+       spacing goes on the nets that miss only, and its tracks count in the
+       global-route trial.
+     - closed: ``make glitch-check``; the compact without the rule failed
+       on three tie nets of spare flops' clock pins (36.2% worst), and with
+       four nets at double spacing 1,766 nets pass, the worst at 19.9%
+       (runs 28 and 29). On 2.0 two tie nets of spare flops' reset pins
+       peak at 20.8%, open for 2.0

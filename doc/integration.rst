@@ -6,8 +6,51 @@ framer (west) and the demodulator front end (east). It takes two asynchronous
 clocks, ``sym_clk`` at 133 MHz and ``ctl_clk`` at 50 MHz, one supply pair and
 a scan interface. The figures on this page come from release 1.0, the routed
 layout of the commit that the README names, and its sign-off run, unless they
-are marked as those of release 1.1, 1.2, 1.3 or 2.0. Release 2.0 runs
-``sym_clk`` at 150 MHz.
+are marked as those of release 1.1, 1.2, 1.3, 2.0 or 3.0. Release 2.0 runs
+``sym_clk`` at 150 MHz, and release 3.0 is a narrower die for the
+cost-reduced chip.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 1.3 at 133 MHz in the narrower slot of the
+cost-reduced, single-link chip: the same RTL, register map, ID (0x54480405),
+cycles and latencies, laid out afresh. For the chip this changes:
+
+- The outline. The die is 1,344.00 x 997.92 um, 152.64 um narrower than 1.0
+  to 2.0, and the core 1,323.84 x 975.24 um at the same margins.
+- The pins. The 159 signal pins keep their edges and their order on every
+  edge. West and east pins keep their heights, so the framer and front-end
+  wiring stays as it is, and the east pins sit on the new east edge at x =
+  1,344.00 um. The 97 south pins keep their order but move west: each lies at
+  0.8966 of its 1.3 distance from the core's west edge (10.08 um), on the
+  Metal2 track grid, at least 0.96 um apart. ``sym_clk`` moves from x =
+  844.32 to 757.92 um and the last south pin, ``scan_in[7]``, from 1,014.24
+  to 911.04 um. ``flow/outline_compact.tcl`` lists every pin.
+- The supply straps and feed points. The TopMetal1 straps keep the 75.6 um
+  pitch of 1.0, so the die has 17 VDD and 18 VSS straps where 1.0 has 19 and
+  20. Where the chip's TopMetal2 straps cross them (VDD at y = 100 + 200k um,
+  VSS at 200 + 200k um), the block takes 85 VDD and 72 VSS feed points,
+  listed in ``signoff/thp_codec.feeds_compact.toml``.
+- The Liberty timing. The views in ``build/handoff/3.0`` (``make handoff
+  HANDOFF_RELEASE=3.0``) come from the compact's layout and must replace
+  those of 1.3. ``sym_clk`` arrives at the registers 1.49 to 1.90 ns after
+  the pin at the slow corner and 0.62 to 0.87 ns at the fast one, and the
+  port registers lie within 0.204 ns (slow) of their mean, wider than 1.3's
+  0.074 ns; the port budgets are those of 1.0.
+- The power. Sign-off gives 73.87 mW on the workload at the typical
+  corner, against 72.0 mW for 1.3, within the compact's budget of 75 mW.
+- The scan chains. They are stitched afresh: chain 0 holds 566 flops, chains
+  1 to 6 hold 565 and chain 7 (``ctl_clk``) 104. Patterns must be generated
+  from the 3.0 netlist.
+- The masks. Every mask is new; ``build/handoff/3.0/mask_list.txt`` compares
+  the GDS with 1.3 layer by layer.
+- The ID. It reads 0x54480405, as 1.3 and 2.0 do.
+
+The block carries 61 spare islands (1,586 spare and tie cells) and the
+revision ties of 1.3. Four islands planned for the receive column found no
+room, so some cells there lie up to 206.8 um from an island, against the
+150 um of 1.2 and 2.0; a metal-only change there may need longer wires.
 
 Release 2.0
 -----------

@@ -1212,3 +1212,117 @@ gcell edge still has free tracks, as the global router states. The
 adjustments hold back part of each layer for the detailed router, and the
 final stage's count of router violations decides. The grade's released
 layout had no overflow (run 25).
+
+Release 3.0
+-----------
+
+Release 3.0 is the codec of release 1.3 at 133 MHz for a cost-reduced,
+single-link version of the backhaul chip, whose slot between the framer and
+the demodulator is narrower. Its die is 1,344.00 x 997.92 um (1,341,204 um2,
+10.2% less than 1.0 to 2.0), with the height of 1.3, so every west and east
+pin keeps its height. The function, register map, ID (0x54480405), cycles and
+latencies are those of 1.3, and every mask is new.
+
+The sources are a copy in ``build/compact/src`` with the three release
+patches and nothing else, ``sym_clk`` at 7.518 ns. ``make compact-rtl-check``
+holds its RTL files byte for byte to those of the 1.3 copy. Sign-off runs
+``signoff/thp_codec_compact.toml`` (``thp_codec-compact``), which includes the
+compact's limits (those of 1.0 with the die's width, height and area and a
+power of at most 75 mW in place of 1.0's area), the shared settings, the
+modes of 1.0 to 1.3 and the compact's feed points. Its frozen check keeps
+the pin order of the 1.3 DEF on every edge across the two outlines.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+``scripts/compact_outline.py`` writes ``flow/outline_compact.tcl`` from the
+die and the pins of 1.0 to 1.3. The core keeps 1.0's margins (1,323.84 x
+975.24 um). West pins stay where they are, east pins move with the east edge
+at their heights, and the 97 south pins keep their order, spread over the
+narrower core in proportion (0.8966 of their distance from the core's west
+edge) on the Metal2 tracks, at least 0.96 um apart.
+
+Floorplan
+~~~~~~~~~
+
+The west strip is sized by the wires of the 285 read bits and the turns at
+the stack's west end, so it keeps its 1.0 width and the stack its 230.40 um
+from the west edge. The 152.64 um come out of the receive column, which
+becomes an L. Each region is sized from its units' synthesized area, scan
+flops counted:
+
+================ ============================ =========== =========== ===========
+region           size (um)                    cells (um2) fill, plan  placed
+================ ============================ =========== =========== ===========
+north band       full width, 219.24 high      166,720     56.9%       59.9%
+receive, upper   319.04 x 752.22, east of     206,481     64.8%       68.2%
+                 the stack
+receive, lower   330.88 x 234.36, under the
+                 stack's east end
+south            673.92 x 234.36              92,072      58.3%       62.0%
+west strip       as 1.0                       28,662      24.9%       27.2%
+stack channels   as 1.0                       32,659      27.7%       36.5%
+================ ============================ =========== =========== ===========
+
+The band's height comes from ``FLOORPLAN_NORTH_FILL`` (0.58) and the lower
+part's width from ``FLOORPLAN_RECEIVE_FILL`` (0.65). The floorplan check
+holds placement to 70% in each region, as in 1.0, and the final layout,
+which adds the trees, repair, hold cells and spares, to 80%.
+
+Routing is the limit of this die, not timing. The compact carries the wires
+of 1.0 on 10% less area, and every wire between the receive column's lower
+part and the add-compare-select above it climbs through the 319 um of the
+column beside bank 0's strip. The wiring plan is:
+
+- The metric buses from the branch metrics to add-compare-select, the survivor
+  write buses to the stack's east end and bank 0's read words to the
+  traceback and the output keep to Metal4 and Metal5.
+- Lanes without rows, so without rails or strap vias: 36 um at the stack's
+  east end, reaching down beside bank 0's strip, and a turn for bank 0's read
+  words at the west end, down into the top rows of the south region.
+- The placer swells cells where the routes would fill more than 90% of the
+  capacity (``PLACEMENT_ROUTE_TARGET``).
+- The global router keeps 0.40 of Metal2 and Metal3 back for the detailed
+  router, where 1.0 keeps 0.65 and 0.5, and routes without weighing nets by
+  slack, since the timing has room.
+
+The plan asks for a global route without overflow before detailed routing.
+The floorplans tried came down to 1 track over at a 0% cut after the tree,
+but the route stage's repair leaves 3, at the stack's corners, so the
+compact lets the detailed router take up to 8 tracks where every such gcell
+edge keeps free tracks. Detailed routing ends without violations. The miss
+is listed with the open items.
+
+Layout
+~~~~~~
+
+``make compact`` runs the flow of 2.0 at 7.518 ns with the compact's
+settings in ``grade/compact.mk``: the planned reset trees, the port
+registers held to their mean, scan chains stitched afresh by location
+(566, six of 565, and 104 flops), and the island and revision-pair stage
+after fill. Hold repair takes a margin of 0.19 ns in the tree stage and after
+detailed routing. The largest gap between the flow's hold and sign-off's on
+2.0 was 0.135 ns, on input-port paths, whose reference register the
+constraints pick before the flow has parasitics but after sign-off has.
+Register paths differ by at most 0.045 ns.
+
+The receive column is too full for four of its 19 planned islands, which
+find no room even in a window of 300 x 200 um, so the stage leaves them out
+and lists them (``ISLANDS_MAY_MISS``). 61 islands carry 1,586 spare cells,
+and the farthest cells of the north, south and receive regions lie 161.3,
+157.3 and 206.8 um from an island of their region, beyond the 150 um rule.
+
+Crosstalk
+~~~~~~~~~
+
+``make glitch-check`` takes every net that reaches a ``RESET_B`` or clock
+pin, and its couplings in sign-off's SPEF at the fast corner. A victim held
+by its driver with resistance R and total capacitance C gets from each
+aggressor with coupling Cc and edge t a peak of (R Cc / t)(1 - exp(-t / RC))
+of the supply, and the peaks of all aggressors add. R comes from the fast
+Liberty's delay slope over load, t from the timer at the aggressor's driver.
+The bar is 20% of the supply, since the kit's Liberty has no noise-immunity
+tables. The check fails on a miss, on a net that the SPEF leaves out and on
+an unread line. Clock-gate enables are listed but not held to the bar. The
+nets that missed in a compact laid out without it get double spacing
+(``flow/compact_spaced_nets.txt``).

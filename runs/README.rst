@@ -71,6 +71,12 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 27   2b3e99a      sign-off PASS    +0.233     0        +0.256 / +0.030  0          0 / 0 markers 627,708     `12_g150.rst`
                   1.0 to 2.0,
                   clean checkout
+28   2ccc097 to   3.0 floorplans,  +0.416     0        +0.412 / +0.190  1 to 42 at   0             642,287     `13_compact.rst`
+     264c76b      routed, GDS      (shift                               the tree; 3
+                                   +1.649)                              in route
+29   264c76b      3.0 sign-off     +0.324     0        +0.496 / +0.184  3            0 / 0 markers 642,287     `13_compact.rst`
+                  PASS, working
+                  build, own checks
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -109,3 +115,11 @@ the last, and after run 27 the ``--release`` run of the final layout, which
 passed. Run 27 signed off all five releases from a fresh clone with
 ``--record``; the figures of 1.0 to 1.3 are those of run 24, and those of 2.0
 the ones in the row.
+
+Runs 28 and 29 build and sign off release 3.0, the compact derivative. Run
+28 covers the floorplans tried, A to M, on the working build, read in the
+flow (the kept layout's figures after routing; overflow is that of the
+global route after the tree, from the first floorplan to the last, and of the
+route stage). Run 29 is the sign-off of layout M on the same build with
+``--record``, the own checks, the hand-off and the ``--release`` run. No
+clean checkout signed off all six releases in these runs.

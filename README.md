@@ -10,12 +10,12 @@ five 64x64 SRAMs. An LMS updater estimates the residual interference for the
 far end's precoder, and a register port on the 50 MHz control clock configures
 everything. Both paths take one symbol per cycle of the 133 MHz symbol clock.
 
-| release 1.3 (133 MHz) | release 2.0 (150 MHz) |
-|---|---|
-| ![thp_codec floorplan of release 1.3: cells coloured by unit, spare islands in black, the spares used by 1.3 ringed in yellow, ECO cells in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan.png) | ![thp_codec floorplan of release 2.0: cells coloured by unit, spare islands in black, the receive symbol count in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan_2.0.png) |
+| release 1.3 (133 MHz) | release 2.0 (150 MHz) | release 3.0 (133 MHz, compact) |
+|---|---|---|
+| ![thp_codec floorplan of release 1.3: cells coloured by unit, spare islands in black, the spares used by 1.3 ringed in yellow, ECO cells in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan.png) | ![thp_codec floorplan of release 2.0: cells coloured by unit, spare islands in black, the receive symbol count in magenta, SRAM stack in grey, pins in black](doc/thp_codec_floorplan_2.0.png) | ![thp_codec floorplan of release 3.0: the narrower die, the receive column as an L under the stack's east end, cells coloured by unit, spare islands in black, SRAM stack in grey](doc/thp_codec_floorplan_3.0.png) |
 
 The pictures show the routed blocks of releases 1.3 and 2.0 (1,496.64 x
-997.92 um each) with their cells coloured by unit: transmit path and precoder (red, north band),
+997.92 um each) and 3.0 (1,344.00 x 997.92 um) with their cells coloured by unit: transmit path and precoder (red, north band),
 receive front end and branch metrics (orange) and add-compare-select (purple)
 in the receive column, survivor write and capture registers (green) in the
 channels of the SRAM stack (grey), traceback and payload output (cyan) in the
@@ -28,9 +28,13 @@ the receive input register, and the flag and its gates in the south region,
 beside the register file. Release 2.0 is laid out afresh with the same units
 in the same regions and 71 islands; the receive symbol count, part of its
 RTL, is magenta there too. The pictures are drawn by `make floorplan-picture
-FLOW_BUILD=build/rx_lost` and `FLOW_BUILD=build/g150`
-(`scripts/unit_picture.py`); the routed layout and congestion map of 2.0 are
-`doc/thp_codec_layout_2.0.png` and `doc/thp_codec_congestion_2.0.png`.
+FLOW_BUILD=build/rx_lost`, `FLOW_BUILD=build/g150` and `FLOW_BUILD=build/compact`
+(`scripts/unit_picture.py`); the routed layouts and congestion maps of 2.0 and
+3.0 are `doc/thp_codec_layout_2.0.png`, `doc/thp_codec_congestion_2.0.png`,
+`doc/thp_codec_layout_3.0.png` and `doc/thp_codec_congestion_3.0.png`. In 3.0
+the receive column is an L: add-compare-select (purple) east of the stack,
+the front end and branch metrics (orange) in its lower part under the stack's
+east end, and the south region (olive, blue) narrower.
 
 Release 1.1 added the receive symbol count RX_COUNT (address 0x08). Release
 1.2 takes the ID version field from tie cells and adds islands of spare cells,
@@ -64,9 +68,53 @@ releases, with the final DEFs of 1.0 to 1.3 unchanged (run 27), and the 2.0
 views and their checks were built on the working build of the same commit
 (run 26). On that build `make release-2.0` gave SIGNOFF PASS with
 `--release`, 31 checks passed, the lock and the record among them (run 26).
-Nothing is pending.
+The glitch check added with 3.0 finds two misses on 2.0, listed in
+`signoff/pending`.
+
+Release 3.0 is 1.3 at 133 MHz in the narrower slot of a cost-reduced chip:
+a die of 1,344.00 x 997.92 um, 10.2% smaller, with the west and east pins at
+1.3's heights and the south pins in 1.3's order. `make compact`
+(`grade/compact.mk`) lays the 1.3 sources out afresh with the flow of 2.0, an
+outline written by `scripts/compact_outline.py`, a receive column shaped as an
+L under the stack's east end and a wiring plan for it; its configuration is
+`signoff/thp_codec_compact.toml`, bound by the lock to the compact's limits.
+The feed points of each outline now have a file of their own. On the working
+build of 264c76b, `signoff run` with `--record` gave SIGNOFF PASS for 3.0
+(run 29), and the 1.0 to 2.0 layouts rebuilt with the same scripts kept their
+DEFs. Four items stay open on 3.0 and one on 2.0 (`signoff/pending`), and no
+clean checkout has yet signed off all six releases.
 
 ## Targets and results
+
+### Release 3.0 against 1.3
+
+The 3.0 column gives the sign-off run on the working build of 264c76b (run 29,
+`runs/13_compact.rst`, final DEF 407b9a31) unless the row names another run;
+the 1.3 column is run 24.
+
+| target | limit | 1.3 | 3.0 | commit, run | status |
+|---|---|---|---|---|---|
+| die | 1,344.00 x 997.92 um, 1,341,180 to 1,341,230 um2 (3.0 goals) | 1,496.64 x 997.92 um | 1,344.00 x 997.92 um, 1,341,204 um2 | 264c76b, run 29 | closed |
+| pins and pin order | 1.3's 159 signal pins, same edges and order, west and east at 1.3's heights | frozen from 1.0 | sign-off's frozen check of the pin order against the 1.3 DEF passes; the LEF check finds 1.3's 159 signal pins on the same edges in the same order, west and east ones at the same heights, and fails on a moved pin (`make compact-lef-check`, `-bad`) | 264c76b, run 29 | closed |
+| RTL | the 1.3 RTL unchanged | n/a | 21 files byte for byte those of the 1.3 copy (`make compact-rtl-check`); a changed file fails | 264c76b, run 28 | closed |
+| setup, slow corner, 5% OCV | 7.518 ns, 0.23 ns uncertainty | +0.253 ns | +0.324 ns functional (add-compare-select), +1.216 ns shift | 264c76b, run 29 | closed |
+| setup by path group, sign-off's extraction | positive; under +0.1 ns explained | add-compare-select +0.253 ns | first-tap loop +0.540, R2 update +0.569, add-compare-select +0.323, SRAM read +1.750, LMS +0.403, the rest +0.475 ns | 264c76b, run 29 | closed |
+| hold, both corners and modes | at least +0.05 ns at sign-off (3.0) | +0.212 slow, +0.090 fast | +0.184 ns fast, +0.496 ns slow, both modes; repair margin 0.19 ns from the measured gap of 0.135 ns on 2.0 | 264c76b, run 29 | closed |
+| payload throughput and latencies | 931 Mb/s; 5 and 268 cycles | 931.1 Mb/s, 3 and 265 | 931.1 Mb/s each way, 3 and 265 cycles, on the RTL and the final netlist | 264c76b, run 29 | closed |
+| power on the workload, typical corner | 75.0 mW (3.0 goal) | 72.0 mW | 73.87 mW (own estimate by unit 74.1 mW calibrated, `make compact-power`) | 264c76b, run 29 | closed |
+| DRC, LVS, antennas, IR drop | no marker, 3% | 0 markers, 0.33% | 0 DRC markers, LVS clean, antennas pass, IR drop 0.39% (4.72 mV) at the compact's 157 feed points | 264c76b, run 29 | closed |
+| equivalence, coverage, mutants | proved, 90%, 26 of 30 | proved, 100%, 28 of 30 | proved; 100%; 28 of 30, 18 of 20 | 264c76b, run 29 | closed |
+| global route before detailed routing (finding L1) | overflow 0; headroom read at 0, 5 and 10% | 1.0: 1, 1, 15 at 0, 5, 10% | after the tree 1, 8, 12 and 69 tracks at 0, 5, 10 and 15% (2.0: 0, 1, 73, 263); the route stage ends 3 tracks over at the stack's corners, left to the detailed router (0 violations) | 264c76b, run 28 | open |
+| region fill | 70% placed (1.0's bound) | 1.0: at most 61% | north 59.9, receive 68.2, south 62.0%; final 65.3, 76.8, 70.2% against the compact's final bound of 80% | 264c76b, run 28 | closed |
+| crosstalk on reset and clock pins (finding L4) | peak at most 20% of the supply | n/a | 1,766 nets, worst 19.9%, after double spacing on four island tie nets that missed (36.2% worst before) (`make compact-glitch`) | 264c76b, run 29 | closed |
+| port-register skew (own clock report) | 2% of the period: 0.150 ns | 0.057 ns | 0.204 ns slow (`u_tx_encoder.input_data[3]`), 0.141 ns fast | 264c76b, run 29 | open |
+| SRAM input hold, clock slew (own clock report) | 0.1 ns margin; 0.15 ns | 0.121 ns; 0.088 ns | 0.201 ns fast; 0.113 ns slow | 264c76b, run 29 | closed |
+| spare islands | every cell within 150 um of an island of its region | 67 islands, 144.4 um | 61 islands (1,586 cells); four receive islands found no room; receive 206.8, north 161.3, south 157.3 um | 264c76b, run 28 | open |
+| scan | flush through every chain | 565 to 566 flops | chains of 566, 565 (six) and 104 flops, stitched afresh; flush and four-state reset pass | 264c76b, run 29 | closed |
+| reset trees | recovery in shift mode | n/a | 6 levels, 683 buffers, insertion 1.064 to 1.681 ns, +1.723 ns | 264c76b, run 29 | closed |
+| metal-only rehearsal | no cell added, frozen base layers | passes (1.2) | passes: 4 spares, one named cut, 12 nets rerouted, 0 cells added or moved; frozen, routing and antenna pass (`make compact-rehearsal`); its spare report fails only on the coverage above | e67e95a, run 29 | closed |
+| hand-off views | agree with sign-off | within 12 ps | within 15 ps of sign-off at every port group, mode and corner; mask list against 1.3: all 16 masks new, all 16 differ (`make handoff HANDOFF_RELEASE=3.0`) | 264c76b, run 29 | closed |
+| earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4 and 54ea2ece again on the working build; not yet from a clean checkout | 264c76b, run 29 | open |
 
 ### Release 2.0 against 1.3
 
@@ -152,7 +200,7 @@ Those of 1.2 are in `runs/09_spares.rst`, those of 1.1 in
 | 2.0 timing trial, 1.3 RTL at 6.666 ns (findings J3, J4) | a measurement: deficit of each path group after the tree | every functional group met at the slow corner after the tree: first-tap loop +0.451, R2 update +0.571, add-compare-select +0.278, SRAM read +0.771, LMS +0.352, the rest +0.425 ns; shift-mode reset bound -0.535 ns on 46 endpoints; global-route overflow 0; power estimate about 81.4 mW | 05c2acf, run 22 | measured; the grade is open |
 | hand-off views | agree with sign-off's port timing | within 12 ps at every port group, mode and corner for 1.3 (and for 1.2 in run 17); the check allows 20 ps (`make handoff`); netlist and GDS contain the spares | 9fc72de, run 20 | closed |
 
-What is closed: every target above, and findings J3 to J5 and K1 to K3 of
+What is closed: every target above marked closed, and findings J3 to J5, K1 to K3 and L2 to L4 of
 the design review. What stays open, with its reason in the run records:
 
 - The scan links that release 1.1 made into the counter's flops stay as they
@@ -187,10 +235,31 @@ the design review. What stays open, with its reason in the run records:
   `scan_in[4]` to the scan input of `u_branch_metric.square_symbol_q[1]`;
   the flow's own extraction had read +0.101 ns there, so the repair's 0.1 ns
   margin did not carry over. It meets sign-off's limit of 0 and was left.
-- The layout tool warns that switching neighbours could move two upper nets
-  of the 2.0 symbol reset tree by up to 0.66 of the supply. The tree's nets
-  are held against repair, sign-off has no noise check, and this was not
-  analysed further.
+- The layout tool warned that switching neighbours could move two upper nets
+  of the 2.0 symbol reset tree by up to 0.66 of the supply. The glitch check
+  on sign-off's extraction gives them 12.3% and 0.0%, but two tie nets of
+  spare flops' reset pins in 2.0 peak at 20.8% against the bar of 20%
+  (`make glitch-g150`); double spacing on them in 2.0's island route would
+  mend it, a change of its own.
+- In 3.0 the port registers of `sym_clk` spread 0.204 ns from their mean at
+  the slow corner against the clock report's 0.150 ns: the tree reaches the
+  receive input registers early and the transmit input registers late across
+  the narrower die, and moving registers between leaves after routing left
+  0.206 ns. Sign-off's own port skew check passes.
+- In 3.0 four of the 19 receive islands found no room in the column (76.8%
+  full after routing), so cells of the receive, north and south regions lie
+  up to 206.8, 161.3 and 157.3 um from an island, beyond 150 um.
+- In 3.0 the route stage's global route ends 3 tracks over the adjusted
+  capacity at the stack's corners, where the plan asks for none; the
+  compact allows up to 8 on edges with free tracks, and detailed routing ends
+  without violations. The compact's global router holds back 0.40 of Metal2
+  and Metal3 for the detailed router, where 1.0 holds back 0.65 and 0.5.
+- The glitch check's peaks come from a closed form on sign-off's couplings,
+  with all aggressors switching together; the layout tool has no glitch
+  analysis of its own. Tie cells have no timing, so their holding resistance
+  is taken from the smallest inverter.
+- No clean checkout has signed off all six releases yet; 3.0's sign-off and
+  the rebuild of 1.0 to 2.0 ran on the working build.
 - 2.0 has 71 spare islands where 1.2 has 67; the plan and the coverage rule
   are the same, and one north island needed a window of 300 x 120 um. The
   SRAM clock pins (0.325 ns at the slow corner) and the clock-tree cell inputs
@@ -216,13 +285,15 @@ the design review. What stays open, with its reason in the run records:
 | 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24 and 27 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
 | 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24 and 27 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
 | 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
+| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29); the `--release` run follows in the run record | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
 
 The views of each release are the GDS, the abstract LEF with pin antennas,
 the final netlist, Liberty for func and shift at slow and fast, slow and fast
 SPEF, and one SDC per mode. Those of 1.2, 1.3 and 2.0 contain the spare
 cells, those of 1.3 come with the list of masks that change from 1.2, and
-those of 2.0 with its mask list against 1.3 (every mask new) and the check
-that its LEF pins are those of 1.3.
+those of 2.0 and 3.0 with their mask lists against 1.3 (every mask new) and
+the check that their LEF pins are those of 1.3 (for 3.0 across the two
+outlines: same edges and order, west and east pins at the same heights).
 
 ## Using the repository
 
