@@ -199,6 +199,10 @@ pin order against 1.3             kept             frozen check passes
 cells                             62,000           32,400 synthesized, 42,055 placed
 ================================= ================ ======================================
 
+With that record committed, ``make release-3.0`` on the same build gave::
+
+    SIGNOFF PASS thp_codec-compact: 31 passed; not applicable: rebuilt, levels, faults
+
 Own checks on M with sign-off's extraction:
 
 - Scan flush through all eight chains (566, 565 six times, 104) and the

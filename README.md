@@ -79,8 +79,9 @@ outline written by `scripts/compact_outline.py`, a receive column shaped as an
 L under the stack's east end and a wiring plan for it; its configuration is
 `signoff/thp_codec_compact.toml`, bound by the lock to the compact's limits.
 The feed points of each outline now have a file of their own. On the working
-build of 264c76b, `signoff run` with `--record` gave SIGNOFF PASS for 3.0
-(run 29), and the 1.0 to 2.0 layouts rebuilt with the same scripts kept their
+build of 264c76b, `signoff run` with `--record` gave SIGNOFF PASS for 3.0,
+and `make release-3.0` SIGNOFF PASS with `--release`, lock and record
+included (run 29), and the 1.0 to 2.0 layouts rebuilt with the same scripts kept their
 DEFs. Four items stay open on 3.0 and one on 2.0 (`signoff/pending`), and no
 clean checkout has yet signed off all six releases.
 
@@ -285,7 +286,7 @@ the design review. What stays open, with its reason in the run records:
 | 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24 and 27 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
 | 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24 and 27 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
 | 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
-| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29); the `--release` run follows in the run record | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
+| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29), and `make release-3.0` on that build: SIGNOFF PASS with `--release`, 31 checks passed, lock and record included (run 29) | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
 
 The views of each release are the GDS, the abstract LEF with pin antennas,
 the final netlist, Liberty for func and shift at slow and fast, slow and fast
