@@ -1255,7 +1255,7 @@ flops counted:
 region           size (um)                    cells (um2) fill, plan  placed
 ================ ============================ =========== =========== ===========
 north band       full width, 219.24 high      166,720     56.9%       59.9%
-receive, upper   319.04 x 752.22, east of     206,481     64.8%       68.2%
+receive, upper   319.04 x 756.00, east of     206,481     64.8%       68.2%
                  the stack
 receive, lower   330.88 x 234.36, under the
                  stack's east end

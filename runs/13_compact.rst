@@ -88,7 +88,7 @@ ended with 0 violations. The regions of M:
 region           size (um)                    cells (um2) planned   placed   final
 ================ ============================ =========== ========= ======== ========
 north band       1,323.84 x 219.24             166,720    56.9%     59.9%    65.3%
-receive, L       319.04 x 752.22 and           206,481    64.8%     68.2%    76.8%
+receive, L       319.04 x 756.00 and           206,481    64.8%     68.2%    76.8%
                  330.88 x 234.36
 south            673.92 x 234.36                92,072    58.3%     62.0%    70.2%
 west strip       as 1.0                         28,662    24.9%     27.2%    30.7%
