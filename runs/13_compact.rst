@@ -1,12 +1,11 @@
-Runs 28 and 29: release 3.0, the compact derivative
-===================================================
+Runs 28 to 30: release 3.0, the compact derivative
+==================================================
 
 Release 3.0 is the 1.3 RTL at 7.518 ns in a die of 1,344.00 x 997.92 um.
 Run 28 covers the floorplans and layouts tried on the working build (commits
 2ccc097 and 264c76b), run 29 the sign-off and own checks of the layout kept,
-on the same build. No clean
-checkout signed off all six releases in these runs; that run is still to be
-made.
+on the same build, and run 30 the sign-off of all six releases from a clean
+checkout of 5c9a9a7, with a trial on the working build that was not kept.
 
 Sources, lock and configuration (run 28)
 ----------------------------------------
@@ -116,6 +115,21 @@ the layout tool's extraction after the islands moved 9 of 60 registers but
 left the farthest 0.206 ns from the mean (0.214 ns without it), since no leaf
 within 150 um of the late transmit and early receive input registers arrives
 nearer the mean. The stage was taken out again.
+
+Trial of run 30, not kept: delay leaves for the early port registers. In the
+tree stage, after the move to other leaves, each group of receive input
+registers still more than 0.06 ns before the mean got a ``sg13g2_buf_2``
+beside it, driven by its old leaf, in up to two rounds: 14 buffers for the 17
+``u_rx_front.in_symbol_*`` registers. With the layout tool's placement
+estimate the port registers then spread from 1.609 to 1.758 ns around a mean
+of 1.688 ns, at most 0.079 ns from it, where layout M read 0.201 ns at that
+stage. Global route was as before (3 tracks over after the full reroute).
+But the island stage then found room for only 14 of the 23 receive islands
+and failed: five cells of ``spare_receive_8`` stood outside their region
+(DPL-0033 in the placement check). The column's fill leaves no slack for the
+14 buffers and their moves, so the change waits for a floorplan with more
+room in the receive column, and the stage's failure on a full column is
+listed as a weakness of the island stage. The setting was not committed.
 
 Hold margin (run 28)
 --------------------
@@ -261,13 +275,55 @@ count), 0 cells added, removed, resized or moved, 0 router violations, and
 sign-off's frozen, routing and antenna checks pass against the compact's DEF.
 Its spare report fails only on the coverage gaps above.
 
+Sign-off of the six releases (run 30)
+-------------------------------------
+
+A fresh clone of 5c9a9a7, with an empty build folder and the locked files
+beside it, ran ``make signoff SIGNOFF_FLAGS=--record`` from 21:22 to 00:55 in
+a shell that exported only the paths of the tools and the kit. It rebuilt
+every level and gave SIGNOFF PASS for all six releases, the ``lock`` check
+compared and passed in each:
+
+======= ====== ======== ========== ========= ========== ============
+release passed DEF      setup (ns) hold (ns) power (mW) mutants
+======= ====== ======== ========== ========= ========== ============
+1.0     29     9f25fd45 +0.251     +0.101    71.7       27/30, 18/20
+1.1     30     3d5d6414 +0.251     +0.099    71.9       28/30, 18/20
+1.2     30     fcf5bfda +0.253     +0.090    71.9       28/30, 18/20
+1.3     30     e5aeb7e4 +0.253     +0.090    72.0       28/30, 18/20
+2.0     30     54ea2ece +0.233     +0.030    81.0       28/30, 18/20
+3.0     30     407b9a31 +0.324     +0.184    73.9       28/30, 18/20
+======= ====== ======== ========== ========= ========== ============
+
+The five earlier DEFs kept their checksums and 3.0's is that of layout M.
+Every recorded figure came out equal to the one in ``runs/signoff.csv``, so
+the ``--record`` run left the file unchanged. 1.0's mutant count was 27 of
+30 this time (limit 26), as seen once before on a loaded machine.
+
+``make signoff`` itself ended with an error, as it must while the item is
+open: the compact's clock report fails on the port-register skew (0.204 ns at
+the slow corner, the same figures as in run 29), which stopped the compact's
+own checks after the scan flush, the four-state reset check and the clock
+report. The rest were run one by one on the same build: route headroom 1, 5,
+15 and 89 tracks at 0, 5, 10 and 15%; the spare report fails on the same
+coverage (206.8, 161.3, 157.3 um); groups, reset trees and the glitch check
+(1,766 nets, worst 19.9%) pass with run 29's figures. ``make glitch-g150``
+fails as before on the two tie nets of 2.0 at 20.8%. The own checks of 1.0 to
+2.0 in the chain passed: scan flush and four-state reset on each, the clock
+report, the route headroom, the RX_COUNT wrap bench of 1.1 and the spare
+reports of 1.2, 1.3 and 2.0.
+
+``make release-3.0`` on that build then gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS thp_codec-compact: 31 passed; not applicable: rebuilt, levels, faults
+
 What was not run
 ----------------
 
-- ``make signoff`` from a clean checkout for all six releases, with the lock
-  beside it, and the ``--release`` run on that build. The 1.0 to 2.0 layouts
-  were rebuilt on the working build with the final scripts and kept their
-  DEFs (9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4, 54ea2ece).
+- The hand-off views and the metal-only rehearsal were not rebuilt from the
+  clean checkout; they are run 29's, from the same layout (DEF 407b9a31).
 - The open items: the port-register skew of the clock report, the island
   coverage in three regions and the global route's 3 tracks over the adjusted
   capacity before detailed routing; on 2.0, the two glitch misses.

@@ -77,6 +77,9 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 29   264c76b      3.0 sign-off     +0.324     0        +0.496 / +0.184  3            0 / 0 markers 642,287     `13_compact.rst`
                   PASS, working
                   build, own checks
+30   5c9a9a7      sign-off PASS    +0.324     0        +0.496 / +0.184  3            0 / 0 markers 642,287     `13_compact.rst`
+                  1.0 to 3.0,
+                  clean checkout
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -121,5 +124,10 @@ Runs 28 and 29 build and sign off release 3.0, the compact derivative. Run
 flow (the kept layout's figures after routing; overflow is that of the
 global route after the tree, from the first floorplan to the last, and of the
 route stage). Run 29 is the sign-off of layout M on the same build with
-``--record``, the own checks, the hand-off and the ``--release`` run. No
-clean checkout signed off all six releases in these runs.
+``--record``, the own checks, the hand-off and the ``--release`` run. Run
+30 signed off all six releases from a fresh clone of 5c9a9a7 with an empty
+build folder and the locked files beside it, with ``--record``, then ran
+``--release`` for 3.0 on that build; every figure equals the one recorded
+before, so ``signoff.csv`` did not change. The row gives 3.0's figures. Run 30
+also covers a trial of delay leaves for the early port registers of 3.0 on the
+working build, which was not kept.

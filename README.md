@@ -78,20 +78,24 @@ a die of 1,344.00 x 997.92 um, 10.2% smaller, with the west and east pins at
 outline written by `scripts/compact_outline.py`, a receive column shaped as an
 L under the stack's east end and a wiring plan for it; its configuration is
 `signoff/thp_codec_compact.toml`, bound by the lock to the compact's limits.
-The feed points of each outline now have a file of their own. On the working
-build of 264c76b, `signoff run` with `--record` gave SIGNOFF PASS for 3.0,
-and `make release-3.0` SIGNOFF PASS with `--release`, lock and record
-included (run 29), and the 1.0 to 2.0 layouts rebuilt with the same scripts kept their
-DEFs. Four items stay open on 3.0 and one on 2.0 (`signoff/pending`), and no
-clean checkout has yet signed off all six releases.
+The feed points of each outline now have a file of their own. From a clean
+checkout of 5c9a9a7 with the locked files beside it, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for all six releases, the lock
+compared in each, with the final DEFs of 1.0 to 2.0 unchanged and 3.0's equal
+to that of the working build, and `make release-3.0` on that build gave
+SIGNOFF PASS with `--release`, 31 checks passed (run 30). Four items stay
+open on 3.0 and one on 2.0 (`signoff/pending`); while the 3.0 clock report
+fails on port-register skew, `make signoff` ends with an error after the last
+sign-off has passed.
 
 ## Targets and results
 
 ### Release 3.0 against 1.3
 
 The 3.0 column gives the sign-off run on the working build of 264c76b (run 29,
-`runs/13_compact.rst`, final DEF 407b9a31) unless the row names another run;
-the 1.3 column is run 24.
+`runs/13_compact.rst`, final DEF 407b9a31) unless the row names another run.
+Run 30 signed the same layout off from a clean checkout of 5c9a9a7 with the
+same figures. The 1.3 column is run 24.
 
 | target | limit | 1.3 | 3.0 | commit, run | status |
 |---|---|---|---|---|---|
@@ -115,7 +119,7 @@ the 1.3 column is run 24.
 | reset trees | recovery in shift mode | n/a | 6 levels, 683 buffers, insertion 1.064 to 1.681 ns, +1.723 ns | 264c76b, run 29 | closed |
 | metal-only rehearsal | no cell added, frozen base layers | passes (1.2) | passes: 4 spares, one named cut, 12 nets rerouted, 0 cells added or moved; frozen, routing and antenna pass (`make compact-rehearsal`); its spare report fails only on the coverage above | e67e95a, run 29 | closed |
 | hand-off views | agree with sign-off | within 12 ps | within 15 ps of sign-off at every port group, mode and corner; mask list against 1.3: all 16 masks new, all 16 differ (`make handoff HANDOFF_RELEASE=3.0`) | 264c76b, run 29 | closed |
-| earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4 and 54ea2ece again on the working build; not yet from a clean checkout | 264c76b, run 29 | open |
+| earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4 and 54ea2ece from a clean checkout, each with SIGNOFF PASS, lock compared; 3.0 407b9a31 with SIGNOFF PASS and `--release` on that build | 5c9a9a7, run 30 | closed |
 
 ### Release 2.0 against 1.3
 
@@ -246,7 +250,11 @@ the design review. What stays open, with its reason in the run records:
   the slow corner against the clock report's 0.150 ns: the tree reaches the
   receive input registers early and the transmit input registers late across
   the narrower die, and moving registers between leaves after routing left
-  0.206 ns. Sign-off's own port skew check passes.
+  0.206 ns. Sign-off's own port skew check passes. A trial of delay leaves
+  for the early receive input registers (14 buffers, run 30) brought them to
+  0.079 ns from the mean at the tree, but the island stage then found room
+  for 14 of 23 receive islands and failed on cells outside their region; it
+  was not kept and waits for more room in the receive column.
 - In 3.0 four of the 19 receive islands found no room in the column (76.8%
   full after routing), so cells of the receive, north and south regions lie
   up to 206.8, 161.3 and 157.3 um from an island, beyond 150 um.
@@ -259,8 +267,9 @@ the design review. What stays open, with its reason in the run records:
   with all aggressors switching together; the layout tool has no glitch
   analysis of its own. Tie cells have no timing, so their holding resistance
   is taken from the smallest inverter.
-- No clean checkout has signed off all six releases yet; 3.0's sign-off and
-  the rebuild of 1.0 to 2.0 ran on the working build.
+- The island stage with `ISLANDS_MAY_MISS` can still leave an island's cells
+  outside their region when the receive column is full (DPL-0033 on the trial
+  above) and then stops; layout M's island stage did not meet it.
 - 2.0 has 71 spare islands where 1.2 has 67; the plan and the coverage rule
   are the same, and one north island needed a window of 300 x 120 um. The
   SRAM clock pins (0.325 ns at the slow corner) and the clock-tree cell inputs
@@ -281,12 +290,12 @@ the design review. What stays open, with its reason in the run records:
 
 | release | what | `sym_clk` | layout commit | sign-off | record | build target | sign-off configuration |
 |---|---|---|---|---|---|---|---|
-| 1.0 | the codec | 7.518 ns (133 MHz) | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13, 16, 24 and 27 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` | `signoff/thp_codec.toml` |
-| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | 7.518 ns | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in runs 16, 24 and 27 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` | `signoff/thp_codec_rx_count.toml` |
-| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24 and 27 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
-| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24 and 27 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
-| 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
-| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29), and `make release-3.0` on that build: SIGNOFF PASS with `--release`, 31 checks passed, lock and record included (run 29) | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
+| 1.0 | the codec | 7.518 ns (133 MHz) | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13, 16, 24, 27 and 30 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` | `signoff/thp_codec.toml` |
+| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | 7.518 ns | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in runs 16, 24, 27 and 30 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` | `signoff/thp_codec_rx_count.toml` |
+| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24, 27 and 30 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
+| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24, 27 and 30 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
+| 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27, again in run 30); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
+| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29) and from a clean checkout of 5c9a9a7 (run 30); `make release-3.0` on each of those builds: SIGNOFF PASS with `--release`, 31 checks passed, lock and record included (runs 29 and 30) | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
 
 The views of each release are the GDS, the abstract LEF with pin antennas,
 the final netlist, Liberty for func and shift at slow and fast, slow and fast
