@@ -319,11 +319,23 @@ reports of 1.2, 1.3 and 2.0.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS thp_codec-compact: 31 passed; not applicable: rebuilt, levels, faults
 
-What was not run
-----------------
+On the same build, ``make handoff HANDOFF_RELEASE=3.0`` wrote the views
+again: they agree with sign-off within 14.6 ps at every port group, mode and
+corner, the mask list finds all 16 masks new, and ``compact-lef-check`` finds
+1.3's 159 signal pins in order at their heights. ``make compact-rehearsal``
+rerouted 13 nets (12 by sign-off's count) with 4 spares and 0 cells added or
+moved; frozen, routing and antenna pass, and it ends with the spare report's
+failure on the coverage gaps above, as in run 29.
 
-- The hand-off views and the metal-only rehearsal were not rebuilt from the
-  clean checkout; they are run 29's, from the same layout (DEF 407b9a31).
-- The open items: the port-register skew of the clock report, the island
-  coverage in three regions and the global route's 3 tracks over the adjusted
-  capacity before detailed routing; on 2.0, the two glitch misses.
+What stays open
+---------------
+
+Every check named for 3.0 was run. These were run and miss, and are listed in
+``signoff/pending``:
+
+- the port-register skew of the clock report (0.204 ns against 0.150 ns);
+- the island coverage in three regions (206.8, 161.3 and 157.3 um against
+  150 um);
+- the global route's 3 tracks over the adjusted capacity before detailed
+  routing;
+- on 2.0, the two glitch misses at 20.8%.

@@ -118,7 +118,7 @@ same figures. The 1.3 column is run 24.
 | scan | flush through every chain | 565 to 566 flops | chains of 566, 565 (six) and 104 flops, stitched afresh; flush and four-state reset pass | 264c76b, run 29 | closed |
 | reset trees | recovery in shift mode | n/a | 6 levels, 683 buffers, insertion 1.064 to 1.681 ns, +1.723 ns | 264c76b, run 29 | closed |
 | metal-only rehearsal | no cell added, frozen base layers | passes (1.2) | passes: 4 spares, one named cut, 12 nets rerouted, 0 cells added or moved; frozen, routing and antenna pass (`make compact-rehearsal`); its spare report fails only on the coverage above | e67e95a, run 29 | closed |
-| hand-off views | agree with sign-off | within 12 ps | within 15 ps of sign-off at every port group, mode and corner; mask list against 1.3: all 16 masks new, all 16 differ (`make handoff HANDOFF_RELEASE=3.0`) | 264c76b, run 29 | closed |
+| hand-off views | agree with sign-off | within 12 ps | within 15 ps of sign-off at every port group, mode and corner; mask list against 1.3: all 16 masks new, all 16 differ (`make handoff HANDOFF_RELEASE=3.0`); the same again from the clean checkout | 264c76b, run 29; 5c9a9a7, run 30 | closed |
 | earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4 and 54ea2ece from a clean checkout, each with SIGNOFF PASS, lock compared; 3.0 407b9a31 with SIGNOFF PASS and `--release` on that build | 5c9a9a7, run 30 | closed |
 
 ### Release 2.0 against 1.3
