@@ -10,6 +10,9 @@ are marked as those of release 1.1, 1.2, 1.3, 2.0 or 3.0. Release 2.0 runs
 ``sym_clk`` at 150 MHz, and release 3.0 is a narrower die for the
 cost-reduced chip.
 
+The precoder counts only valid symbols, so every symbol period on the line
+must carry one. Gaps in ``tx_sym_valid`` must not reach the line.
+
 Release 3.0
 -----------
 

@@ -49,7 +49,9 @@ port              dir  bits clock     edge   meaning
 There is no backpressure. The payload and symbol streams take one word per
 ``sym_clk`` cycle at most, with any gaps. Valid words are taken only while
 their path is enabled. Words offered while a path is disabled are dropped, and
-so are words offered while the symbol domain is in reset.
+so are words offered while the symbol domain is in reset. The precoder counts
+only valid symbols, so every symbol period on the line must carry one. Gaps in
+``tx_sym_valid`` must not reach the line.
 
 Register port protocol
 ----------------------
@@ -75,9 +77,15 @@ handshake:
    in any case, not at the two ``ctl_clk`` edges after a ``reg_ack``, because
    its input registers still hold the old request then.
 
-A transfer takes about 12 ``ctl_clk`` cycles. Held request data and read data
-are stable whenever the other domain samples them, because they are qualified
-by the synchronized levels.
+With ``sym_clk`` at 133 MHz, ``reg_ack`` rises 4 or 5 ``ctl_clk`` cycles after
+the edge that samples ``reg_req``, and back-to-back transfers, each presented
+in the cycle after the requester samples ``reg_ack``, follow every 6 or 7
+cycles. At 150 MHz three ``sym_clk`` periods (19.998 ns) fit in one
+``ctl_clk`` cycle, so ``reg_ack`` rises after 4 cycles and transfers follow
+every 6. After a reset the first ``reg_ack`` comes no earlier than the tenth
+``ctl_clk`` edge after ``ctl_rst_n`` rises and the eighth after ``sym_rst_n``
+rises. Held request data and read data are stable whenever the other domain
+samples them, because they are qualified by the synchronized levels.
 
 Register map
 ------------
@@ -120,7 +128,8 @@ Status bits:
 
 - TX_ACTIVE is 1 while a valid word is anywhere in the transmit pipeline
   before the X register.
-- RX_ACTIVE is 1 until 320 cycles after the last valid receive input.
+- RX_ACTIVE reads 1 in an access cycle that ends at most 320 edges after the
+  edge at which the last taken symbol's input register loaded.
 - BANK_A_BUSY and BANK_B_BUSY are 1 while the bank is in use: selected, or
   the bank of X or of X1.
 - MODE_REFUSED and TAP_REFUSED are sticky and cleared by writing 1 to them.
@@ -178,7 +187,7 @@ APPLY while a switch is in flight        the last APPLY wins. SWITCH_COUNT takes
                                          first X whose bank differs from the previous X's bank
 APPLY of the selected bank               no change
 write to MODE while a path is enabled    refused, MODE keeps its value, MODE_REFUSED is set
-or active, or of the value 3
+or active, or with bits 1..0 equal to 3
 write to CTRL                            done in the access cycle. A path disabled mid-stream still
                                          outputs the words already taken
 read of LMS_EST while it updates         the old or the new pair, both rails from the same cycle

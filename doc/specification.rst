@@ -250,9 +250,8 @@ bits      content
 A word is written on every cycle, whether or not a symbol is valid, into five
 single-port 64x64 SRAMs. Time is cut into free-running periods of 64 write
 edges, counted from reset. The word of the k-th write edge after reset goes to
-address k mod 64 of bank floor(k / 64) mod 5, and k = 0 is the edge two cycles
-after the symbol domain leaves reset (see Resets). Block j is the 64 words of
-period j.
+address k mod 64 of bank floor(k / 64) mod 5, and k = 0 is edge E + 2 (see
+Resets). Block j is the 64 words of period j.
 
 In period p the banks do the following, so no bank is read and written in one
 cycle:
@@ -286,7 +285,8 @@ subset's best point in the word. Payload bits above the mode's width are 0.
 ``rx_pld_data`` is 0 while ``rx_pld_valid`` is low.
 
 A block is output only if the receive path was enabled when the block's
-first word was loaded into the input register. After reset, and after the
+first word was loaded into the input register (RX_EN as it was before that
+edge, as for taking the word). After reset, and after the
 receive enable is set, output therefore stays off until the first block
 written since then reaches its forward read, which hides words from before.
 Words taken just before a disable still drain out. A symbol that arrives 128 cycles or more after the
@@ -345,6 +345,15 @@ at 24 bits. That is the real and imaginary part of e times the conjugate of D.
 The decision history shifts on every valid symbol, whether the updater is
 enabled or not. A register reads bits 23..8 of each accumulator. Writing the
 clear bit zeroes the accumulators and the counter and ends a pass in progress.
+The counter is held at 0 while LMS_EN is clear, and a pass in progress
+completes when LMS_EN is cleared.
+
+For a symbol whose input register loads at edge t, the updater shifts its
+decision into the history and counts the symbol at edge t + 4. The pass that
+the symbol starts adds tap k at edge t + 5 + k. LMS_EN and CLEAR written in an
+access cycle that ends at edge w act from edge w + 1, so they apply to the
+symbols counted from that edge on. An add at edge e uses mu as written in an
+access cycle that ended at edge e - 2 or earlier.
 
 Reading the estimate of a tap while that tap updates returns either the old or
 the new pair. Both rails always come from the same cycle.
@@ -353,11 +362,12 @@ Register access and modes
 -------------------------
 
 Every register lives in the symbol domain. The QAM mode can be written only
-while both paths are disabled and idle. The transmit path is idle when no
-valid word is in its pipeline and the receive path is idle 320 cycles after
-its last valid input, which is more than its 265-cycle latency. Otherwise the
-write is refused and flagged. The interface description gives the map and the
-handshake.
+while both paths are disabled and idle. Otherwise the write is refused and
+flagged. The transmit path is idle when no valid word is in its pipeline. A
+MODE write finds the receive path active, as RX_ACTIVE reads it, if its access
+cycle ends at most 320 edges after the edge at which the last taken symbol's
+input register loaded. The 320 edges cover the 265-cycle latency. The
+interface description gives the map and the handshake.
 
 Resets
 ------
@@ -376,7 +386,11 @@ control side has seen ``sym_rst_n`` low and held its acknowledge. The assertion
 path is two ``ctl_clk`` synchronizer stages, one stage that stops acknowledges,
 one that confirms it, and two ``sym_clk`` stages, at most 3 x 20 + 20 + 3 x 7.5
 ns, or about 103 ns. While ``ctl_rst_n`` is low the hold is already set and the
-symbol reset asserts within three ``sym_clk`` cycles. When the symbol domain leaves reset, the control side resumes acknowledging
+symbol reset asserts within three ``sym_clk`` cycles. After ``ctl_rst_n``
+rises, with ``sym_rst_n`` high, the confirmation of the hold stays set until
+the sixth rising edge of ``ctl_clk`` at which ``ctl_rst_n`` is high, and the
+symbol side sees it for two ``sym_clk`` edges more. A symbol reset in that
+time asserts at once. When the symbol domain leaves reset, the control side resumes acknowledging
 three ``ctl_clk`` edges after the confirmation has fallen, because the symbol
 side still sees the old confirmation for up to three ``sym_clk`` cycles and a
 new reset in that window asserts at once. Release does not wait:
