@@ -18,7 +18,8 @@ Release 3.0
 
 Release 3.0 is release 1.3 at 133 MHz in the narrower slot of the
 cost-reduced, single-link chip: the same RTL, register map, ID (0x54480405),
-cycles and latencies, laid out afresh. For the chip this changes:
+cycles and latencies, laid out afresh, with the held symbol reset of 1.3 added
+to the routed layout from five spares. For the chip this changes:
 
 - The outline. The die is 1,344.00 x 997.92 um, 152.64 um narrower than 1.0
   to 2.0, and the core 1,323.84 x 975.24 um at the same margins.
@@ -43,15 +44,16 @@ cycles and latencies, laid out afresh. For the chip this changes:
   0.074 ns; the port budgets are those of 1.0.
 - The power. Sign-off gives 73.87 mW on the workload at the typical
   corner, against 72.0 mW for 1.3, within the compact's budget of 75 mW.
-- The scan chains. They are stitched afresh: chain 0 holds 566 flops, chains
-  1 to 6 hold 565 and chain 7 (``ctl_clk``) 104. Patterns must be generated
-  from the 3.0 netlist.
+- The scan chains. They are stitched afresh: chains 0 and 1 hold 566 flops
+  (chain 1 with the held reset's flag), chains 2 to 6 hold 565 and chain 7
+  (``ctl_clk``) 104. Patterns must be generated from the 3.0 netlist.
 - The masks. Every mask is new; ``build/handoff/3.0/mask_list.txt`` compares
   the GDS with 1.3 layer by layer.
 - The ID. It reads 0x54480405, as 1.3 and 2.0 do.
 
-The block carries 61 spare islands (1,586 spare and tie cells) and the
-revision ties of 1.3. Four islands planned for the receive column found no
+The block carries 61 spare islands (1,586 spare and tie cells, five of them
+used by the held reset in island ``south_1``) and the revision ties of 1.3.
+Four islands planned for the receive column found no
 room, so some cells there lie up to 206.8 um from an island, against the
 150 um of 1.2 and 2.0; a metal-only change there may need longer wires.
 
@@ -60,7 +62,8 @@ Release 2.0
 
 Release 2.0 is the 150 MHz grade of release 1.3: the same RTL, register map,
 ID (0x54480405), cycles and latencies, laid out afresh for a ``sym_clk`` of
-6.666 ns. The die, the core, every pin and the pin order are those of 1.3,
+6.666 ns, with the held symbol reset of 1.3 added to the routed layout from
+five spares. The die, the core, every pin and the pin order are those of 1.3,
 so the chip's top level takes its abstract unchanged, but every mask is new.
 For the chip this changes:
 
@@ -75,10 +78,10 @@ For the chip this changes:
   port registers lie within 0.094 ns (slow) of their mean.
 - The power. Sign-off gives 81.0 mW on the workload at the typical corner,
   against 72.0 mW for 1.3; everything but leakage scales with the clock.
-- The scan chains. They are stitched afresh: chain 0 holds 566 flops, chains
-  1 to 6 hold 565 and chain 7 (``ctl_clk``) 104. The 1.1 links of chains 3 to
-  6 across the block are gone. Patterns must be generated from the 2.0
-  netlist.
+- The scan chains. They are stitched afresh: chains 0 and 1 hold 566 flops
+  (chain 1 with the held reset's flag), chains 2 to 6 hold 565 and chain 7
+  (``ctl_clk``) 104. The 1.1 links of chains 3 to 6 across the block are gone.
+  Patterns must be generated from the 2.0 netlist.
 - The masks. Every layer of the GDS is new; ``build/handoff/2.0/mask_list.txt``
   compares it with 1.3 layer by layer, and every base and metal mask up to
   Metal5 differs. TopVia1 and TopMetal1 have the same geometry as in 1.3, but
@@ -86,8 +89,9 @@ For the chip this changes:
 - The ID. It reads 0x54480405, as 1.3 does, so software tells the grade apart
   by the chip, not by this block.
 
-The block carries 71 spare islands (1,846 spare and tie cells) and the
-revision ties of 1.3, each pair side by side, so 2.0 takes metal-only changes
+The block carries 71 spare islands (1,846 spare and tie cells, five of them
+used by the held reset in island ``south_1``) and the revision ties of 1.3,
+each pair side by side, so 2.0 takes metal-only changes
 like 1.2 and 1.3; ``make spare-report`` with ``SPARE_CHECKPOINT=build/g150/final.odb``
 gives the stock. The reset inputs reach the flops through planned trees of
 6 and 3 levels, whose insertion delay (about 1.0 to 1.7 ns for ``sym_rst_n``
@@ -96,8 +100,9 @@ at the slow corner) is within the 6.666 ns bound of shift mode.
 Release 1.3
 -----------
 
-Release 1.3 adds the sticky status flag RX_LOST at STATUS bit 4 and reads
-version 0x04 in ID (0x54480405). It was made on the metal and via layers of
+Release 1.3 adds the sticky status flag RX_LOST at STATUS bit 4, holds the
+symbol reset asserted until ``sym_rst_n`` rises, and reads version 0x04 in ID
+(0x54480405). It was made on the metal and via layers of
 release 1.2 alone, from its spare and revision cells, so the chip keeps the
 base masks of 1.2. For the chip this changes:
 
@@ -110,21 +115,23 @@ base masks of 1.2. For the chip this changes:
   Metal4, Via4 and Metal5. Metal1, TopMetal1, every base layer and every
   marker layer are the same. The list goes with the views as
   ``build/handoff/1.3/mask_list.txt``.
-- The scan chains. The loss register joins chain 6 and the flag chain 1, so
-  chain 1 holds 566 flops and chains 0 and 2 to 6 hold 565. Chain 7 still
-  holds 104. The tester's shift for the symbol-clock chains grows from 565 to
-  566 cycles, and the patterns must be generated from the 1.3 netlist.
+- The scan chains. The loss register joins chain 6, the flag chain 1 and the
+  held reset's flag chain 0, so chains 0 and 1 hold 566 flops and chains 2 to
+  6 hold 565. Chain 7 still holds 104. The tester's shift for the
+  symbol-clock chains grows from 565 to 566 cycles, and the patterns must be
+  generated from the 1.3 netlist.
 - The views. ``make handoff`` now writes those of 1.3 into
   ``build/handoff/1.3``, and ``HANDOFF_RELEASE=1.2`` gives those of 1.2. The
-  netlist names the two flops and nine gates by their spare names (for
-  example ``spare_south_7_flop_1`` for the flag), and the GDS has the same
-  cells in the same places as 1.2.
+  netlist names the three flops and twelve gates by their spare names (for
+  example ``spare_south_7_flop_1`` for the RX_LOST flag and
+  ``spare_south_4_flop_1`` for the held reset's flag), and the GDS has the
+  same cells in the same places as 1.2.
 
 The clock trees, the port budgets and the pins are those of 1.2. The loss
 register hangs on a leaf of the free-running ``sym_clk`` tree like the other
-east input registers, and the port-register skew stays within 0.074 ns. Eleven
-of the 1,742 spare cells are used, in islands ``receive_6`` and ``south_7``,
-and ``make spare-report`` gives the stock left in every island.
+east input registers, and the port-register skew stays within 0.074 ns. Fifteen
+of the 1,742 spare cells are used, in islands ``receive_6``, ``south_7`` and
+``south_4``, and ``make spare-report`` gives the stock left in every island.
 
 Release 1.2
 -----------
@@ -441,7 +448,8 @@ during a reset. ``sym_rst_n`` must stay low for at least 200 ns and
 ``ctl_rst_n`` for at least 80 ns. There is no required order between them.
 
 A symbol reset alone clears both datapaths, the register map and the LMS
-updater. Output valids go low, symbols in flight are lost, and ``reg_ack``
+updater. From release 1.3 on, once it has asserted it stays asserted until
+``sym_rst_n`` rises, however soon after the end of another reset it falls. Output valids go low, symbols in flight are lost, and ``reg_ack``
 stays low until the symbol domain is out of reset. A register request pending
 at that moment is carried out once the reset ends. A control reset alone
 clears the control side of the register port and drops its request. A write
@@ -454,10 +462,11 @@ Scan
 
 The block has full scan in eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold 560 or 561 flops each on ``sym_clk`` in
-release 1.0, 565 each but one of 564 in releases 1.1 and 1.2, and 565 each
-but one of 566 in release 1.3. The spare flops of release 1.2 are on no chain
-(134 in 1.2, 132 in 1.3, where two of them became the loss register and the
-flag and joined chains 6 and 1). Chain 7 holds 104
+release 1.0, 565 each but one of 564 in releases 1.1 and 1.2, and 566 in
+chains 0 and 1 and 565 in the others in release 1.3. The spare flops of
+release 1.2 are on no chain (134 in 1.2, 131 in 1.3, where three of them
+became the loss register, the RX_LOST flag and the held reset's flag and
+joined chains 6, 1 and 0). Chain 7 holds 104
 flops on ``ctl_clk``, so no chain crosses a clock domain and
 there is no lock-up latch. Shift is timed with both clocks at 40 ns and a port
 budget of 9 ns on every pin. ``make scan-shift`` flushes a pattern through
@@ -501,9 +510,9 @@ What was not checked
   testbench that preloads the count. The gate-level runs count to about
   4,000.
 - The spare cells of release 1.2 are not tested, by scan or otherwise, since
-  they are on no chain and their outputs are open. In release 1.3 the eleven
+  they are on no chain and their outputs are open. In release 1.3 the fifteen
   used spares are, by the scan chains and the gate simulation, and the other
-  1,731 are not.
+  1,727 are not.
 - The timing of the 1.3 change before and after in its own report uses the
   layout tool's extraction. Sign-off times the result with its own.
 - Equivalence (sign-off's and the project's own) is checked in functional mode
@@ -514,3 +523,8 @@ What was not checked
   points.
 - The slow and fast parasitics are one nominal extraction with scaled
   capacitance, as sign-off uses. The kit ships no separate corner rules.
+- The crossing of ``sym_rst_n`` into the held reset's flag is listed with its
+  reason and not proved by sign-off's crossing check. The testbench's
+  ``reset_window`` run sweeps the pin's edges over both clocks, but it sees an
+  early release of the symbol domain only when that release lasts about eight
+  ``sym_clk`` edges, long enough for a taken word to reach ``tx_sym_valid``.

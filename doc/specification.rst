@@ -393,7 +393,11 @@ symbol side sees it for two ``sym_clk`` edges more. A symbol reset in that
 time asserts at once. When the symbol domain leaves reset, the control side resumes acknowledging
 three ``ctl_clk`` edges after the confirmation has fallen, because the symbol
 side still sees the old confirmation for up to three ``sym_clk`` cycles and a
-new reset in that window asserts at once. Release does not wait:
+new reset in that window asserts at once. The confirmation only delays an
+assertion: once the symbol reset has asserted, it stays asserted until
+``sym_rst_n`` rises, even if the confirmation falls in the meantime, as it
+does when ``sym_rst_n`` falls soon after either reset has ended. Release does
+not wait:
 the symbol domain leaves reset after the second rising edge of ``sym_clk`` at
 which ``sym_rst_n`` is high (edges E0 and E0 + 1), and E = E0 + 2 is the first
 edge at which its registers load. The first survivor word after reset is
@@ -939,7 +943,8 @@ Release 1.3
 
 Release 1.3 is the first change made on the metal and via masks alone. It adds
 the sticky status flag RX_LOST, which tells the link software that equalized
-symbols reached the block while the receive path was disabled, and reads
+symbols reached the block while the receive path was disabled, holds the
+symbol reset asserted until ``sym_rst_n`` rises (see Resets), and reads
 version 0x04 in ID (0x54480405). It is built on the routed database of release
 1.2 with the spare and revision cells that 1.2 placed. No cell is added,
 removed, moved or resized, fill and diodes included, so the chip keeps the base
@@ -992,17 +997,19 @@ own in ``build/rx_lost/src``.
 The change
 ~~~~~~~~~~
 
-``make rx-lost`` builds release 1.3 in ``build/rx_lost``. It synthesizes the
-copy with all three patches, whose netlist sign-off compares the layout with,
-and runs ``eco/rx_lost_edit.tcl`` on a copy of the routed 1.2 database by the
-metal-only steps of the integration notes. The script finds every cell and net
-by register, port, region and spare names. Nets that the 1.2 netlist has under
-generated names are traced from named registers: the STATUS write is the one
-net that the next-state gates of both ``mode_refused`` and ``tap_refused``
-read, and the STATUS address decode is the other input of the ``nor2b`` that
-drives it. The script checks that ``rx_in_valid`` reads ``rx_sym_valid`` and
-``rx_enable`` through one gate, so that the loss register is judged on the
-same two nets.
+``make rx-lost`` builds release 1.3 in two metal-only steps. It runs
+``eco/rx_lost_edit.tcl`` on a copy of the routed 1.2 database in
+``build/rx_lost_flag``, then the held reset's ``eco/reset_assert_edit.tcl``
+(see The held symbol reset) on a copy of that result in ``build/rx_lost``, each
+by the metal-only steps of the integration notes. In ``build/rx_lost`` it also
+synthesizes the copy with all four patches, whose netlist sign-off compares the
+layout with. The loss flag's script finds every cell and net by register, port,
+region and spare names. Nets that the 1.2 netlist has under generated names are
+traced from named registers: the STATUS write is the one net that the
+next-state gates of both ``mode_refused`` and ``tap_refused`` read, and the
+STATUS address decode is the other input of the ``nor2b`` that drives it. The
+script checks that ``rx_in_valid`` reads ``rx_sym_valid`` and ``rx_enable``
+through one gate, so that the loss register is judged on the same two nets.
 
 Eleven spares of two islands carry the change (run 18):
 
@@ -1069,18 +1076,80 @@ gains the version net counts as added and the one that loses it as removed.
 The spares keep their connections to the ties of their islands, so they count
 as present before and after. The bounds are the goals of the sign-off
 configuration of release 1.3. Run 18 gave 3 cells added, 3 removed, 0 moved or
-resized and 41 nets rerouted.
+resized and 41 nets rerouted for the loss flag alone. The held reset adds 14
+nets and no cell to these counts (run 31).
+
+The held symbol reset
+~~~~~~~~~~~~~~~~~~~~~
+
+After either reset ends, the symbol side still sees the old confirmation of
+the hold for a few cycles, so a new fall of ``sym_rst_n`` asserts the symbol
+reset at once. The control side, which saw the pin high just before, drops its
+hold and then the confirmation, and the reset must stay asserted while the
+confirmation falls and rises again.
+
+``thp_reset_ctrl`` has a ``sym_clk`` register for this, ``sym_reset_open``. The
+confirmed request (``sym_rst_n`` or the mask) clears it asynchronously, and it
+sets again at the first edge at which ``sym_rst_n`` is high. The request into
+the reset synchronizer is the confirmed request and (``sym_rst_n`` or
+``sym_reset_open``), so while the register is clear the request follows the pin
+alone. The register's own reset is the confirmed request, not the request it
+gates, so no loop runs through an asynchronous clear. Its D samples the raw
+pin, but it sets only while the request is already high through the pin, so
+a late or metastable capture changes nothing. In scan mode both requests are
+``sym_rst_n`` itself, and the synchronizer's scan bypass keeps the confirmed
+request, which is then the same signal. This is the only place where a
+synchronized qualifier gates an asynchronous reset. The RTL and the bench run
+``reset_window`` are the fourth patch (``eco/reset_assert.patch``), applied
+after the three release patches.
+
+The bench run sweeps the time from the end of a control reset to the fall of
+``sym_rst_n``, and the high time between two symbol resets, over 0 to 200 ns in
+steps of 0.77 ns, with payload at every edge and a CTRL write pending at every
+fall. From the moment the outputs show the assertion until the second edge at
+which ``sym_rst_n`` is high, it fails on any transmit or receive output, on
+``reg_ack`` and on a payload word taken. It sees an early release only when the
+release lasts long enough for a taken word to reach ``tx_sym_valid``, about
+eight ``sym_clk`` edges. ``make reset-window-bad`` runs it on the reset
+controller before the change, where it must fail.
+
+``eco/reset_assert_edit.tcl`` makes the same change on any routed database
+with spare islands. It finds the two synchronizer stages by name and the
+confirmed request as the net on their reset pins, and takes four spares of the
+island of their region nearest to them:
+
+============ =================================================================
+spare        function
+============ =================================================================
+``flop``     ``sym_reset_open``, reset by the confirmed request
+``nor2``     ``sym_rst_n`` or the flag, inverted, from the nearest buffered net of
+             the pin and the flag's Q
+``inv``      ``sym_rst_n`` or the flag, the flag's D
+``and2``     the confirmed request and that term, the new request
+============ =================================================================
+
+The reset pins of both synchronizer stages are the two named cuts of the
+change, and the link into the flop that the flag joins on a scan chain is the
+third. The flag takes the synchronizer's own clock leaf, or, where that leaf
+already drives the kit's fanout limit of 8 sinks, the island's buffer on the
+branch that drives it, a fifth spare. Hold and removal at the flag's D, SCD and
+reset pins, at the cut link and at the synchronizer's reset pins are estimated
+after the edits, and a pin under 0.1 ns would take the island's delay cell; none
+needed one. In release 1.3 the flag is ``spare_south_4_flop_1``, 28 um from the
+leaf's driver, and joins chain 0 in front of ``u_reg_file.switch_count[31]``.
 
 Sign-off of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 has its own sign-off configuration
 (``signoff/thp_codec_rx_lost.toml``). Its design and testbench are the copy
-with all three patches, and ``files.synth`` is that copy synthesized, so the
+with all four patches, and ``files.synth`` is that copy synthesized, so the
 equivalence check proves the layout's netlist against the patched RTL. The
 frozen table starts from the final DEF of release 1.2 and keeps the base
-layers, the pins, the pin order, the outline and the clock tree. The two spare
-flops are its exceptions, as new sinks of the clock tree. ``make
+layers, the pins, the pin order, the outline and the clock tree. The three
+spare flops are its exceptions, as new sinks of the clock tree. The open flag
+is listed as a crossing of ``sym_rst_n`` with its reason, which the crossing
+check takes without a structural proof. ``make
 rx-lost-signoff`` runs the sign-off, then the scan flush through every chain,
 the reset check, the clock report, the route headroom report and the spare
 report with the change's list of used spares.
@@ -1128,7 +1197,8 @@ Release 2.0 is the 150 MHz grade of release 1.3: ``sym_clk`` at 6.666 ns
 (150.02 MHz), 1,050.1 Mb/s of payload each way at 256-QAM, with the function,
 register map, ID (0x54480405), cycles and latencies of 1.3 and the die, core,
 pins and pin order of 1.0 to 1.3. It is a new layout and a new set of base
-masks, made by the 1.0 flow from the 1.3 RTL with these settings:
+masks, made by the 1.0 flow from the 1.3 RTL before the held symbol reset,
+which then goes in as a metal-only change (see below), with these settings:
 
 ======================== ========== ============================================
 setting                  value      effect
@@ -1141,11 +1211,16 @@ setting                  value      effect
                                     arrival in the tree stage, see below
 ======================== ========== ============================================
 
-The sources are a copy in ``build/g150/src``: the three release patches, then
+The sources are a copy in ``build/g150/src``: the four patches of 1.3, then
 ``grade/g150.patch``, which sets the first clock of the design description to
 6.666 ns and touches nothing else. The bench reads its period from there, so
-the same locked bench judges 1.3 and 2.0. ``make g150-rtl-check`` compares the
-grade's RTL files byte for byte with those of the 1.3 copy.
+the same bench judges 1.3 and 2.0. ``make g150-rtl-check`` compares the
+grade's RTL files byte for byte with those of the 1.3 copy. The layout is made
+in ``build/g150_base`` from a copy without the held reset's patch, and
+``eco/reset_assert_edit.tcl`` then adds the held reset on a copy of its routed
+database in ``build/g150``, with five spares of island ``south_1``. The
+synchronizer's leaf there drives 8 sinks, so the flag's clock comes from the
+island's buffer on the branch ``clknet_8_2__f_sym_clk``.
 
 Sign-off runs ``signoff/thp_codec_g150.toml``. Its ``func`` and ``shift``
 modes pass both period settings to the constraints, so the grade is timed at
@@ -1237,8 +1312,11 @@ the demodulator is narrower. Its die is 1,344.00 x 997.92 um (1,341,204 um2,
 pin keeps its height. The function, register map, ID (0x54480405), cycles and
 latencies are those of 1.3, and every mask is new.
 
-The sources are a copy in ``build/compact/src`` with the three release
-patches and nothing else, ``sym_clk`` at 7.518 ns. ``make compact-rtl-check``
+The sources are a copy in ``build/compact/src`` with the four patches of 1.3
+and nothing else, ``sym_clk`` at 7.518 ns. As in 2.0, the layout is made in
+``build/compact_base`` without the held reset's patch, which then goes in as a
+metal-only change in ``build/compact``, with five spares of island
+``south_1`` and the clock from the branch ``clknet_7_0__f_sym_clk``. ``make compact-rtl-check``
 holds its RTL files byte for byte to those of the 1.3 copy. Sign-off runs
 ``signoff/thp_codec_compact.toml`` (``thp_codec-compact``), which includes the
 compact's limits (those of 1.0 with the die's width, height and area and a

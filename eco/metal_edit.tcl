@@ -429,8 +429,9 @@ proc nearest_with_room {nets point} {
   list $best $least
 }
 
-# Scan chains traced from each scan_in port through SCD pins, past buffers and delay cells. Each
-# chain is a list of its flops in shift order.
+# Scan chains traced from each scan_in port through SCD pins, past buffers, inverters (repair
+# splits some links into inverter pairs) and delay cells. Each chain is a list of its flops in
+# shift order.
 proc metal_scan_loads {net} {
   set loads {}
   set pending [list $net]
@@ -442,7 +443,7 @@ proc metal_scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend loads $inst
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
         set out [[$inst getFirstOutput] getNet]
         if {$out ne "NULL"} { lappend pending $out }
       }
@@ -501,4 +502,69 @@ proc nearest_link {flop chains exclude} {
   }
   if {$best eq ""} { error "no chain link for [$flop getName]" }
   lappend best $least
+}
+
+# The net on a cell's pin, which must have one
+proc pin_net {inst pin} {
+  set net [[metal_iterm $inst $pin] getNet]
+  if {$net eq "NULL"} { error "[plain [$inst getName]]/$pin has no net" }
+  return $net
+}
+
+# Nets on a cell's signal inputs
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    lappend nets [$iterm getNet]
+  }
+  return $nets
+}
+
+# A free spare of an island, taken for a function
+proc take {island kind function} {
+  set inst [free_spare $island $kind]
+  if {$inst eq ""} { error "island $island has no free $kind for the $function" }
+  metal_use $inst "$function ($island)"
+}
+
+# A spare flop goes into a link of the shortest sym_clk chains, in front of the chained flop
+# nearest its way, whose SCD it then drives. Links into the flops that EXCLUDE matches stay.
+proc metal_chain_insert {spare_flop exclude} {
+  set chains [metal_chains]
+  lassign [nearest_link $spare_flop $chains $exclude] chain target added
+  set lengths [lmap one $chains {llength $one}]
+  metal_note [format "metal: %s into chain %d (lengths %s) in front of %s, %s um more scan wire" \
+    [plain [$spare_flop getName]] $chain [join $lengths ,] [plain [$target getName]] [microns $added]]
+  set link [pin_net $target SCD]
+  metal_cut [metal_iterm $target SCD] "scan link through [plain [$spare_flop getName]]"
+  metal_reconnect [metal_iterm $spare_flop SCD] $link
+  metal_reconnect [metal_iterm $target SCD] [metal_output_net $spare_flop]
+  return $target
+}
+
+# Hold as estimated from the placement. A pin short of ::hold_target takes a delay cell of the
+# island in front of it, up to the island's two.
+proc estimated_hold {iterm} {
+  estimate_parasitics -placement
+  set hold inf
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set slack [lindex [metal_slacks $scene -to [sta_pin $iterm]] 1]
+    if {$slack ne ""} { set hold [expr {min($hold, $slack)}] }
+  }
+  return $hold
+}
+
+proc close_hold {iterm island} {
+  while {[set hold [estimated_hold $iterm]] < $::hold_target} {
+    set delay [free_spare $island delay]
+    if {$delay eq ""} { error "[metal_pin_name $iterm] holds [format %.3f $hold] ns and island $island has no delay cell left" }
+    metal_note [format "metal: %s holds %.3f ns, a delay cell goes in front" [metal_pin_name $iterm] $hold]
+    metal_use $delay "hold delay in front of [metal_pin_name $iterm] ($island)"
+    set net [$iterm getNet]
+    metal_reconnect [metal_iterm $delay A] $net
+    metal_reconnect $iterm [metal_output_net $delay]
+  }
+  metal_note [format "metal: %s estimated hold %.3f ns" [metal_pin_name $iterm] $hold]
 }

@@ -15,28 +15,6 @@ metal_islands
 estimate_parasitics -placement
 metal_leaves
 
-proc pin_net {inst pin} {
-  set net [[metal_iterm $inst $pin] getNet]
-  if {$net eq "NULL"} { error "[plain [$inst getName]]/$pin has no net" }
-  return $net
-}
-
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
-    lappend nets [$iterm getNet]
-  }
-  return $nets
-}
-
-proc take {island kind function} {
-  set inst [free_spare $island $kind]
-  if {$inst eq ""} { error "island $island has no free $kind for the $function" }
-  metal_use $inst "$function ($island)"
-}
-
 # Named registers and the nets that the change reads
 set in_valid [register u_rx_front.rx_in_valid]
 set rx_enable [pin_net [register u_reg_file.rx_enable] Q]
@@ -150,16 +128,7 @@ clock_reset_scan $flag flag
 # flop nearest its way. The counter's flops are clocked late and keep their links.
 set inserted {}
 foreach spare_flop [list $loss $flag] island [list $loss_island $flag_island] {
-  set chains [metal_chains]
-  lassign [nearest_link $spare_flop $chains $counter_flops] chain target added
-  set lengths [lmap one $chains {llength $one}]
-  metal_note [format "metal: %s into chain %d (lengths %s) in front of %s, %s um more scan wire" \
-    [plain [$spare_flop getName]] $chain [join $lengths ,] [plain [$target getName]] [microns $added]]
-  set link [pin_net $target SCD]
-  metal_cut [metal_iterm $target SCD] "scan link through [plain [$spare_flop getName]]"
-  metal_reconnect [metal_iterm $spare_flop SCD] $link
-  metal_reconnect [metal_iterm $target SCD] [metal_output_net $spare_flop]
-  lappend inserted [list $spare_flop $target $island]
+  lappend inserted [list $spare_flop [metal_chain_insert $spare_flop $counter_flops] $island]
 }
 set lengths [lmap chain [metal_chains] {llength $chain}]
 metal_note "metal: chain lengths after the change [join $lengths ,]"
@@ -180,31 +149,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   metal_reconnect [dict get $pair $want] $version_net
 }
 
-# 5. Hold, as estimated from the placement: a pin short of the target takes a delay cell of the
-# island in front of it, up to the island's two.
-proc estimated_hold {iterm} {
-  estimate_parasitics -placement
-  set hold inf
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
-    set slack [lindex [metal_slacks $scene -to [sta_pin $iterm]] 1]
-    if {$slack ne ""} { set hold [expr {min($hold, $slack)}] }
-  }
-  return $hold
-}
-
-proc close_hold {iterm island} {
-  while {[set hold [estimated_hold $iterm]] < $::hold_target} {
-    set delay [free_spare $island delay]
-    if {$delay eq ""} { error "[metal_pin_name $iterm] holds [format %.3f $hold] ns and island $island has no delay cell left" }
-    metal_note [format "metal: %s holds %.3f ns, a delay cell goes in front" [metal_pin_name $iterm] $hold]
-    metal_use $delay "hold delay in front of [metal_pin_name $iterm] ($island)"
-    set net [$iterm getNet]
-    metal_reconnect [metal_iterm $delay A] $net
-    metal_reconnect $iterm [metal_output_net $delay]
-  }
-  metal_note [format "metal: %s estimated hold %.3f ns" [metal_pin_name $iterm] $hold]
-}
-
+# 5. Hold, as estimated from the placement
 close_hold [metal_iterm $loss D] $loss_island
 close_hold [metal_iterm $flag D] $flag_island
 foreach entry $inserted {

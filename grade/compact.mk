@@ -10,6 +10,9 @@ COMPACT_SOURCES := $(COMPACT_BUILD)/src
 COMPACT_DESIGN := $(COMPACT_SOURCES)/design.json
 COMPACT_CONFIG := signoff/thp_codec_compact.toml
 COMPACT_SIGNOFF := $(SIGNOFF_OUT)/compact
+COMPACT_BASE_BUILD := build/compact_base
+COMPACT_BASE_SOURCES := $(COMPACT_BASE_BUILD)/src
+COMPACT_BASE_DESIGN := $(COMPACT_BASE_SOURCES)/design.json
 COMPACT_OUTLINE := flow/outline_compact.tcl
 COMPACT_WIDTH := 1344.00
 COMPACT_HEIGHT := 997.92
@@ -49,21 +52,30 @@ COMPACT_ROUTE_PLAN := METRIC_BUS_LAYERS=Metal4-Metal5 WRITE_BUS_LAYERS=Metal4-Me
 # listed.
 COMPACT_OVER_CAPACITY := 8
 
-COMPACT_SETTINGS = FLOW_BUILD=$(COMPACT_BUILD) FLOORPLAN_OUTLINE=$(COMPACT_OUTLINE) \
+COMPACT_SETTINGS = FLOW_BUILD=$(COMPACT_BASE_BUILD) FLOORPLAN_OUTLINE=$(COMPACT_OUTLINE) \
   FLOORPLAN_NORTH_FILL=$(COMPACT_NORTH_FILL) FLOORPLAN_RECEIVE_FILL=$(COMPACT_RECEIVE_FILL) \
   RESET_TREE_FANOUT=$(G150_RESET_FANOUT) PORT_REGISTER_SKEW=$(G150_PORT_SKEW) \
   HOLD_REPAIR_MARGIN=$(COMPACT_HOLD_MARGIN) ROUTE_OVER_CAPACITY=$(COMPACT_OVER_CAPACITY) \
   $(COMPACT_REGION_LIMITS) $(COMPACT_ROUTE_PLAN)
 
-.PHONY: compact compact-sources compact-stages compact-outline compact-rtl-check compact-rtl-check-bad compact-source-checks
+.PHONY: compact compact-sources compact-base-sources compact-stages compact-outline compact-rtl-check compact-rtl-check-bad compact-source-checks
 
-compact: compact-sources
-	$(MAKE) --no-print-directory compact-stages $(COMPACT_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(COMPACT_DESIGN))"
+# The layout of the 1.3 sources before the held symbol reset, then the held reset as a metal-only
+# change on its routed database
+compact: compact-sources compact-base-sources
+	$(MAKE) --no-print-directory compact-stages $(COMPACT_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(COMPACT_BASE_DESIGN))"
+	$(MAKE) --no-print-directory reset-assert-stages $(COMPACT_SETTINGS) FLOW_BUILD=$(COMPACT_BUILD) \
+	  RESET_ASSERT_START=$(COMPACT_BASE_BUILD) RESET_ASSERT_DESIGN=$(COMPACT_DESIGN)
 
 compact-sources: $(COMPACT_DESIGN)
 
-$(COMPACT_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
-	python3 eco/sources.py $(COMPACT_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH)
+$(COMPACT_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(RESET_ASSERT_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(COMPACT_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(RESET_ASSERT_PATCH)
+
+compact-base-sources: $(COMPACT_BASE_DESIGN)
+
+$(COMPACT_BASE_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(COMPACT_BASE_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH)
 
 # The outline file from the die of the slot and the pins of 1.0 to 1.3
 compact-outline:

@@ -12,20 +12,32 @@ G150_SOURCES := $(G150_BUILD)/src
 G150_DESIGN := $(G150_SOURCES)/design.json
 G150_CONFIG := signoff/thp_codec_g150.toml
 G150_SIGNOFF := $(SIGNOFF_OUT)/g150
+G150_BASE_BUILD := build/g150_base
+G150_BASE_SOURCES := $(G150_BASE_BUILD)/src
+G150_BASE_DESIGN := $(G150_BASE_SOURCES)/design.json
 G150_RESET_FANOUT := 8
 G150_PORT_SKEW := 0.06
-G150_SETTINGS = FLOW_BUILD=$(G150_BUILD) SYM_CLK_PERIOD=$(G150_PERIOD) CROSSING_BOUND=$(G150_PERIOD) \
+G150_SETTINGS = FLOW_BUILD=$(G150_BASE_BUILD) SYM_CLK_PERIOD=$(G150_PERIOD) CROSSING_BOUND=$(G150_PERIOD) \
   FLOORPLAN_OUTLINE=flow/outline_1.0.tcl RESET_TREE_FANOUT=$(G150_RESET_FANOUT) PORT_REGISTER_SKEW=$(G150_PORT_SKEW)
 
-.PHONY: g150 g150-sources g150-stages g150-rtl-check g150-rtl-check-bad g150-source-checks g150-signoff g150-own-checks g150-power g150-groups g150-reset-trees g150-reset-trees-bad
+.PHONY: g150 g150-sources g150-base-sources g150-stages g150-rtl-check g150-rtl-check-bad g150-source-checks g150-signoff g150-own-checks g150-power g150-groups g150-reset-trees g150-reset-trees-bad
 
-g150: g150-sources
-	$(MAKE) --no-print-directory g150-stages $(G150_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(G150_DESIGN))"
+# The layout of the 1.3 sources before the held symbol reset, then the held reset as a metal-only
+# change on its routed database
+g150: g150-sources g150-base-sources
+	$(MAKE) --no-print-directory g150-stages $(G150_SETTINGS) RTL_FILES="$(call eco_files,d["files"],$(G150_BASE_DESIGN))"
+	$(MAKE) --no-print-directory reset-assert-stages $(G150_SETTINGS) FLOW_BUILD=$(G150_BUILD) \
+	  RESET_ASSERT_START=$(G150_BASE_BUILD) RESET_ASSERT_DESIGN=$(G150_DESIGN)
 
 g150-sources: $(G150_DESIGN)
 
-$(G150_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(G150_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
-	python3 eco/sources.py $(G150_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(G150_PATCH)
+$(G150_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(RESET_ASSERT_PATCH) $(G150_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(G150_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(RESET_ASSERT_PATCH) $(G150_PATCH)
+
+g150-base-sources: $(G150_BASE_DESIGN)
+
+$(G150_BASE_DESIGN): $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(G150_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) eco/sources.py
+	python3 eco/sources.py $(G150_BASE_SOURCES) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(G150_PATCH)
 
 # Only with the grade's settings: the 1.0 flow to the tree, the headroom of its global route, then
 # routing, the spare islands and revision pairs on the routed database, their route, the final
@@ -105,7 +117,7 @@ g150-reset-trees-bad:
 
 # Setup by path group on the final layout with sign-off's extraction at the slow corner
 g150-groups:
-	$(MAKE) --no-print-directory g150-trial-groups $(G150_SETTINGS) GROUP_STAGE=final GROUP_PARASITICS=extracted \
+	$(MAKE) --no-print-directory g150-trial-groups $(G150_SETTINGS) FLOW_BUILD=$(G150_BUILD) GROUP_STAGE=final GROUP_PARASITICS=extracted \
 	  GROUP_SPEF_DIR=$(G150_SIGNOFF)/parasitics
 
 # Power by unit on the workload at the typical corner (own estimate, calibrated against sign-off on 1.3)
