@@ -53,3 +53,37 @@ rx-count-wrap: eco-sources
 rx-count-wrap-bad: eco-sources
 	python3 eco/sources.py $(SIM_BUILD)/wrap_bad $(ECO_PATCH) tests/cases/rx_count_bit31_stuck.patch
 	$(call wrap_run,$(SIM_BUILD)/wrap_bad,$(SIM_BUILD)/rx_count_wrap_bad.log)
+
+# The held symbol reset: the reset_window run of the 1.3 bench on the 1.3 sources, and on a copy
+# whose reset controller is the one before the change, which must fail.
+RESET_WINDOW_ARGS := +test=reset_window +seed=14 +period_ns=7.518
+RESET_WINDOW_BAD := $(SIM_BUILD)/reset_window_bad
+RESET_WINDOW_MODELS := $(addprefix -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+# $(call reset_window_run,DESIGN,LOG): the run, its exit status, its log
+define reset_window_run
+	@mkdir -p $(SIM_BUILD)
+	@poppy sim $(SIM_FLAGS) $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1)) \
+	  tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RESET_WINDOW_MODELS) \
+	  $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["bench"]["files"]))' $(1)) \
+	  --top thp_codec_tb $(RESET_WINDOW_ARGS) > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+.PHONY: reset-window reset-window-bad
+
+reset-window: rx-lost-sources
+	$(call reset_window_run,$(RX_LOST_DESIGN),$(SIM_BUILD)/reset_window.log)
+	@if [ "$$(cat $(SIM_BUILD)/reset_window.log.status)" = 0 ] && [ "$$(tail -n 1 $(SIM_BUILD)/reset_window.log)" = "BENCH PASS" ]; then \
+	  grep -h 'symbol resets after' $(SIM_BUILD)/reset_window.log; echo "pass reset_window (1.3 sources)"; \
+	else tail -n 5 $(SIM_BUILD)/reset_window.log; echo "FAIL reset_window (1.3 sources, log $(SIM_BUILD)/reset_window.log)"; exit 1; fi
+
+reset-window-bad:
+	python3 eco/sources.py $(RESET_WINDOW_BAD) $(ECO_PATCH) $(SPARES_PATCH) $(RX_LOST_PATCH) $(RESET_ASSERT_PATCH) \
+	  tests/cases/reset_assert_undone.patch
+	$(call reset_window_run,$(RESET_WINDOW_BAD)/design.json,$(SIM_BUILD)/reset_window_bad.log)
+	@if [ "$$(tail -n 1 $(SIM_BUILD)/reset_window_bad.log)" = "BENCH PASS" ]; then \
+	  echo "reset-window-bad: the run passed on the reset controller before the change"; exit 1; fi
+	@grep -q 'symbol reset broken' $(SIM_BUILD)/reset_window_bad.log \
+	  || { tail -n 5 $(SIM_BUILD)/reset_window_bad.log; echo "reset-window-bad: the run failed, but not on a broken reset"; exit 1; }
+	@grep -h -m 1 'ERROR\|error' $(SIM_BUILD)/reset_window_bad.log | cut -c1-200
+	@echo "reset-window-bad: the run fails on the reset controller before the change, as it must"
