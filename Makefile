@@ -32,8 +32,9 @@ include signoff/feeds.mk
 .PHONY: ci ci-newest check-tools lock design bench ci-signoff early unit sim signoff signoff-1.0 release release-1.0 release-1.1 release-1.2 release-2.0 release-3.0 handoff
 
 # Everything that runs on each landing: release 1.0, the sources of 1.3, those of the 150 MHz
-# grade (2.0) and of the compact (3.0), and the wrap test of RX_COUNT on the 1.1 sources.
-ci: ci-signoff ci-flow equiv early ci-newest rx-count-wrap
+# grade (2.0) and of the compact (3.0), the wrap test of RX_COUNT on the 1.1 sources, and the
+# held symbol reset's run on the 1.3 sources and on the reset controller before it.
+ci: ci-signoff ci-flow equiv early ci-newest rx-count-wrap reset-window reset-window-bad
 
 # The source checks of 1.3, of the grade (its RTL identity with 1.3 and the bench at 6.666 ns) and
 # of the compact (its RTL identity with 1.3) run side by side, so that CI stays within 20 minutes.
