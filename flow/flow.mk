@@ -188,7 +188,9 @@ route-margin:
 # The floorplan picture of the README: final cells coloured by unit, the SRAMs and the pins.
 # doc/thp_codec_floorplan.png is a copy of its output.
 # The spares that a metal-only change used are ringed.
+# The spares ringed as used: the change's own list unless PICTURE_USED names another
+PICTURE_USED ?= $(wildcard $(FLOW_BUILD)/used_spares.txt)
 floorplan-picture: $(FINAL_DEF)
 	python3 scripts/unit_picture.py $(FINAL_DEF) $(FLOW_REPORTS)/thp_codec_floorplan.png \
-	  $(addprefix --used ,$(wildcard $(FLOW_BUILD)/used_spares.txt)) \
+	  $(addprefix --used ,$(PICTURE_USED)) \
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef

@@ -126,7 +126,7 @@ compact-own-checks:
 	$(MAKE) --no-print-directory compact-glitch
 
 compact-spare-report:
-	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(COMPACT_BUILD)/final.odb SPARE_USED= \
+	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(COMPACT_BUILD)/final.odb SPARE_USED=$(COMPACT_BUILD)/used_spares.txt \
 	  SPARE_BUILD=build/spare_report_compact SPARE_THREADS=$(COMPACT_CHECK_THREADS)
 
 # Setup by path group on the final layout with sign-off's extraction at the slow corner

@@ -55,12 +55,13 @@ compact-lef-check-bad:
 	@echo "compact-lef-check-bad: the check fails on each moved pin, as it must"
 
 # Metal-only rehearsal on a scratch copy of the compact's final database, then the spare report of
-# the result with the spares that the rehearsal took
+# the result with the spares that the held reset and the rehearsal took
 COMPACT_REHEARSAL := build/compact_rehearsal
 .PHONY: compact-rehearsal
 compact-rehearsal:
 	$(MAKE) --no-print-directory metal-rehearsal METAL_BUILD=$(COMPACT_REHEARSAL) METAL_START=$(COMPACT_BUILD)/final.odb \
 	  METAL_FROZEN_START=$(COMPACT_BUILD)/results/final.def METAL_SOURCES=$(COMPACT_SOURCES) \
 	  TOOL_THREADS=$(COMPACT_CHECK_THREADS) SIGNOFF_CORES=$(COMPACT_CHECK_THREADS)
+	@{ cat $(COMPACT_BUILD)/used_spares.txt; grep -v '^#' $(COMPACT_REHEARSAL)/used_spares.txt; } > $(COMPACT_REHEARSAL)/used_spares_all.txt
 	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(COMPACT_REHEARSAL)/final.odb \
-	  SPARE_USED=$(COMPACT_REHEARSAL)/used_spares.txt SPARE_BUILD=$(COMPACT_REHEARSAL)/spare_report SPARE_THREADS=$(COMPACT_CHECK_THREADS)
+	  SPARE_USED=$(COMPACT_REHEARSAL)/used_spares_all.txt SPARE_BUILD=$(COMPACT_REHEARSAL)/spare_report SPARE_THREADS=$(COMPACT_CHECK_THREADS)

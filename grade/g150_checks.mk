@@ -10,21 +10,22 @@ G150_HANDOFF := build/handoff/2.0
 
 .PHONY: g150-spare-report g150-rehearsal g150-handoff g150-lef-check g150-lef-check-bad g150-mask-list-bad
 
-# Spare islands of the grade, which no metal-only change uses yet
+# Spare islands of the grade, five of which the held reset uses
 g150-spare-report:
-	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(G150_BUILD)/final.odb SPARE_USED= \
+	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(G150_BUILD)/final.odb SPARE_USED=$(G150_BUILD)/used_spares.txt \
 	  SPARE_BUILD=build/spare_report_g150 SPARE_THREADS=$(G150_CHECK_THREADS)
 
 # Metal-only rehearsal on a scratch copy of the grade's final database, then the spare report of
-# the result with the spares that the rehearsal took. The rehearsal times its paths with the
+# the result with the spares that the held reset and the rehearsal took. The rehearsal times its paths with the
 # grade's constraints, so the period and crossing bound go with it.
 G150_REHEARSAL := build/g150_rehearsal
 g150-rehearsal:
 	$(MAKE) --no-print-directory metal-rehearsal METAL_BUILD=$(G150_REHEARSAL) METAL_START=$(G150_BUILD)/final.odb \
 	  METAL_FROZEN_START=$(G150_BUILD)/results/final.def METAL_SOURCES=$(G150_SOURCES) $(G150_TIMING) \
 	  TOOL_THREADS=$(G150_CHECK_THREADS) SIGNOFF_CORES=$(G150_CHECK_THREADS)
+	@{ cat $(G150_BUILD)/used_spares.txt; grep -v '^#' $(G150_REHEARSAL)/used_spares.txt; } > $(G150_REHEARSAL)/used_spares_all.txt
 	$(MAKE) --no-print-directory spare-report SPARE_CHECKPOINT=$(G150_REHEARSAL)/final.odb \
-	  SPARE_USED=$(G150_REHEARSAL)/used_spares.txt SPARE_BUILD=$(G150_REHEARSAL)/spare_report SPARE_THREADS=$(G150_CHECK_THREADS)
+	  SPARE_USED=$(G150_REHEARSAL)/used_spares_all.txt SPARE_BUILD=$(G150_REHEARSAL)/spare_report SPARE_THREADS=$(G150_CHECK_THREADS)
 
 # Views of the grade for the chip, from its layout and sign-off run. Every mask of 2.0 is new, so
 # the mask list against 1.3 takes the new-layout form, and the abstract must keep 1.3's pins.
