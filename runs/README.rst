@@ -80,6 +80,10 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
 30   5c9a9a7      sign-off PASS    +0.324     0        +0.496 / +0.184  3            0 / 0 markers 642,287     `13_compact.rst`
                   1.0 to 3.0,
                   clean checkout
+31   fb44454      held reset in    +0.324     0        +0.481 / +0.165  0 in the     0 / 0 markers 642,287     `14_reset_assert.rst`
+                  1.3, 2.0, 3.0,                                        change
+                  sign-off PASS,
+                  working build
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -131,3 +135,13 @@ build folder and the locked files beside it, with ``--record``, then ran
 before, so ``signoff.csv`` did not change. The row gives 3.0's figures. Run 30
 also covers a trial of delay leaves for the early port registers of 3.0 on the
 working build, which was not kept.
+
+Run 31 puts the held symbol reset into releases 1.3, 2.0 and 3.0 as a
+metal-only change on each routed database, on the working build of fb44454
+after the machine was replaced: every stage from synthesis ran again, and the
+final DEFs of 1.0 to 1.2 and the bases of 1.3 (the loss flag's change), 2.0
+and 3.0 kept their checksums. It signs the three releases off with
+``--record``, which renews their rows of ``signoff.csv``, and runs their own
+checks, hand-offs and rehearsals. The row gives 3.0's figures; the overflow is
+that of the change's incremental global route. The run also covers a new 2.0
+layout from the changed RTL, which was not kept.

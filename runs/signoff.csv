@@ -23,16 +23,16 @@ thp_codec-compact,bench_tx_payload_mbps,931.1
 thp_codec-compact,cell_area_um2,642287
 thp_codec-compact,core_area_um2,1.29106e+06
 thp_codec-compact,die_area_um2,1.3412e+06
-thp_codec-compact,excepted_endpoints,9294
+thp_codec-compact,excepted_endpoints,9302
 thp_codec-compact,exceptions,16
-thp_codec-compact,hold_slack_ns,0.183519
+thp_codec-compact,hold_slack_ns,0.164817
 thp_codec-compact,max_delays_ns,7.5
 thp_codec-compact,period_ns,7.518
-thp_codec-compact,power_mw,73.869
+thp_codec-compact,power_mw,73.8824
 thp_codec-compact,setup_slack_ns,0.323693
-thp_codec-compact,synth_cells,32400
-thp_codec-compact,timed_endpoints,25104
-thp_codec-compact,wire_length_um,2.32772e+06
+thp_codec-compact,synth_cells,32317
+thp_codec-compact,timed_endpoints,25110
+thp_codec-compact,wire_length_um,2.32805e+06
 thp_codec-g150,bench_rx_latency_cycles,265
 thp_codec-g150,bench_rx_payload_mbps,1050.1
 thp_codec-g150,bench_tx_latency_cycles,3
@@ -40,16 +40,16 @@ thp_codec-g150,bench_tx_payload_mbps,1050.1
 thp_codec-g150,cell_area_um2,627708
 thp_codec-g150,core_area_um2,1.43992e+06
 thp_codec-g150,die_area_um2,1.49353e+06
-thp_codec-g150,excepted_endpoints,9294
+thp_codec-g150,excepted_endpoints,9302
 thp_codec-g150,exceptions,16
-thp_codec-g150,hold_slack_ns,0.029626
+thp_codec-g150,hold_slack_ns,0.029761
 thp_codec-g150,max_delays_ns,6.666
 thp_codec-g150,period_ns,6.666
-thp_codec-g150,power_mw,81.0016
+thp_codec-g150,power_mw,81.0202
 thp_codec-g150,setup_slack_ns,0.232999
-thp_codec-g150,synth_cells,33161
-thp_codec-g150,timed_endpoints,25104
-thp_codec-g150,wire_length_um,2.26532e+06
+thp_codec-g150,synth_cells,33272
+thp_codec-g150,timed_endpoints,25110
+thp_codec-g150,wire_length_um,2.26634e+06
 thp_codec-rx_count,bench_rx_latency_cycles,265
 thp_codec-rx_count,bench_rx_payload_mbps,931.1
 thp_codec-rx_count,bench_tx_latency_cycles,3
@@ -74,16 +74,16 @@ thp_codec-rx_lost,bench_tx_payload_mbps,931.1
 thp_codec-rx_lost,cell_area_um2,616185
 thp_codec-rx_lost,core_area_um2,1.43992e+06
 thp_codec-rx_lost,die_area_um2,1.49353e+06
-thp_codec-rx_lost,excepted_endpoints,9294
+thp_codec-rx_lost,excepted_endpoints,9302
 thp_codec-rx_lost,exceptions,16
-thp_codec-rx_lost,hold_slack_ns,0.090061
+thp_codec-rx_lost,hold_slack_ns,0.085841
 thp_codec-rx_lost,max_delays_ns,7.5
 thp_codec-rx_lost,period_ns,7.518
-thp_codec-rx_lost,power_mw,71.9516
+thp_codec-rx_lost,power_mw,71.9581
 thp_codec-rx_lost,setup_slack_ns,0.252735
-thp_codec-rx_lost,synth_cells,32400
-thp_codec-rx_lost,timed_endpoints,25104
-thp_codec-rx_lost,wire_length_um,2.1691e+06
+thp_codec-rx_lost,synth_cells,32317
+thp_codec-rx_lost,timed_endpoints,25110
+thp_codec-rx_lost,wire_length_um,2.16929e+06
 thp_codec-spares,bench_rx_latency_cycles,265
 thp_codec-spares,bench_rx_payload_mbps,931.1
 thp_codec-spares,bench_tx_latency_cycles,3
