@@ -1097,8 +1097,9 @@ alone. The register's own reset is the confirmed request, not the request it
 gates, so no loop runs through an asynchronous clear. Its D samples the raw
 pin, but it sets only while the request is already high through the pin, so
 a late or metastable capture changes nothing. In scan mode both requests are
-``sym_rst_n`` itself, and the synchronizer's scan bypass keeps the confirmed
-request, which is then the same signal. This is the only place where a
+``sym_rst_n`` itself, so the synchronizer's scan bypass may take either. The
+RTL gives it the request, and the metal-only change below leaves it on the
+confirmed request. This is the only place where a
 synchronized qualifier gates an asynchronous reset. The RTL and the bench run
 ``reset_window`` are the fourth patch (``eco/reset_assert.patch``), applied
 after the three release patches.
