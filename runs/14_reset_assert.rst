@@ -220,3 +220,31 @@ the changed layouts of 2.0 and 3.0 with four more spares each (one named cut,
 12 nets by sign-off's count, no cell added or moved, frozen, routing and
 antenna checks pass). The 2.0 rehearsal's spare report passes with nine used
 spares, and that of 3.0 fails on the coverage alone, as before.
+
+Clean checkout (run 32)
+-----------------------
+
+A fresh clone of 2576bbc with an empty build folder and the locked files
+beside it ran ``make signoff SIGNOFF_FLAGS=--record`` in 98 minutes::
+
+    SIGNOFF PASS thp_codec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS thp_codec-rx_count: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS thp_codec-spares: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS thp_codec-rx_lost: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS thp_codec-g150: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS thp_codec-compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The lock was compared and passed in each. Every final DEF equals that of run
+31 (9f25fd45, 3d5d6414, fcf5bfda, f42a598b, a3451b0b and 15e69873, with the
+bases e5aeb7e4, 54ea2ece and 407b9a31), and ``signoff.csv`` came out equal to
+the one that run 31 recorded. The own checks after each sign-off passed up to
+the 3.0 clock report, which fails on the port-register skew of 0.204 ns as
+before and ends ``make signoff`` with an error; the rest of 3.0's own checks
+are those of run 31 on the same DEF.
+
+On the same build ``make release``, ``make release-2.0`` and ``make
+release-3.0`` gave SIGNOFF PASS with ``--release``::
+
+    SIGNOFF PASS thp_codec-rx_lost: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS thp_codec-g150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS thp_codec-compact: 31 passed; not applicable: rebuilt, levels, faults

@@ -84,6 +84,9 @@ run  commit       stage reached    WNS (ns)   TNS (ns) hold (ns)        overflow
                   1.3, 2.0, 3.0,                                        change
                   sign-off PASS,
                   working build
+32   2576bbc      sign-off PASS    +0.324     0        +0.481 / +0.165  0 in the     0 / 0 markers 642,287     `14_reset_assert.rst`
+                  1.0 to 3.0,                                           change
+                  clean checkout
 ==== ============ ================ ========== ======== ================ ========== ============= =========== =======================
 
 Run 01 gives the area at five taps. Runs 02 to 05 and 07 read timing in the
@@ -145,3 +148,8 @@ and 3.0 kept their checksums. It signs the three releases off with
 checks, hand-offs and rehearsals. The row gives 3.0's figures; the overflow is
 that of the change's incremental global route. The run also covers a new 2.0
 layout from the changed RTL, which was not kept.
+
+Run 32 signed off all six releases from a fresh clone of 2576bbc with an
+empty build folder and the locked files beside it, with ``--record``; every
+final DEF and every recorded figure equals that of run 31. On that build
+``--release`` passed for 1.3, 2.0 and 3.0. The row gives 3.0's figures.

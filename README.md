@@ -57,7 +57,12 @@ held reset goes into 1.3, 2.0 and 3.0 alike as a metal-only change
 (`eco/reset_assert_edit.tcl`), and the bench run `reset_window` fails on the
 reset controller before it (`make reset-window-bad`). On the working build of
 fb44454, the three releases gave SIGNOFF PASS with `--record` (run 31,
-`runs/14_reset_assert.rst`).
+`runs/14_reset_assert.rst`), and from a clean checkout of 2576bbc with the
+locked files beside it `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
+for all six releases, the lock compared in each, with the final DEFs and
+recorded figures of run 31 (run 32). On that build `make release`, `make
+release-2.0` and `make release-3.0` gave SIGNOFF PASS with `--release`, 31
+checks passed each, the lock and the record among them (run 32).
 
 Release 2.0 is the 150 MHz speed grade of 1.3 in the same slot: the 1.3 RTL,
 register map, ID, cycles and latencies at a symbol period of 6.666 ns
@@ -134,7 +139,7 @@ working build of fb44454 (`runs/14_reset_assert.rst`). The 1.3 column is run
 | held symbol reset | once asserted, the symbol reset stays asserted until `sym_rst_n` rises | n/a (1.3: see its table) | bench run `reset_window` passes on the RTL and in sign-off's gate simulation of the synthesized and final netlists; metal-only change of 5 spares in `south_1`, 3 named cuts, 15 nets; sign-off proves the final netlist equal to the synthesized four-patch RTL | fb44454, run 31 | closed |
 | metal-only rehearsal | no cell added, frozen base layers | passes (1.2) | passes on the layout with the held reset: 4 more spares, one named cut, 13 nets rerouted (12 by sign-off's count), 0 cells added or moved; frozen, routing and antenna pass (`make compact-rehearsal`); its spare report fails only on the coverage above | fb44454, run 31 | closed |
 | hand-off views | agree with sign-off | within 12 ps | within 15 ps of sign-off at every port group, mode and corner; mask list against 1.3: all 16 masks new, all 16 differ; LEF check passes (`make handoff HANDOFF_RELEASE=3.0`), on the layout with the held reset | fb44454, run 31 | closed |
-| earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414, fcf5bfda, e5aeb7e4 and 54ea2ece from a clean checkout, each with SIGNOFF PASS, lock compared; 3.0 407b9a31 with SIGNOFF PASS and `--release` on that build | 5c9a9a7, run 30 | closed |
+| earlier releases | DEFs unchanged | n/a | 9f25fd45, 3d5d6414 and fcf5bfda, the bases e5aeb7e4 (1.3's loss flag), 54ea2ece (2.0) and 407b9a31 (3.0), and with the held reset f42a598b (1.3), a3451b0b (2.0) and 15e69873 (3.0) from a clean checkout, each release with SIGNOFF PASS, lock compared | 2576bbc, run 32 | closed |
 
 ### Release 2.0 against 1.3
 
@@ -329,12 +334,12 @@ the design review. What stays open, with its reason in the run records:
 
 | release | what | `sym_clk` | layout commit | sign-off | record | build target | sign-off configuration |
 |---|---|---|---|---|---|---|---|
-| 1.0 | the codec | 7.518 ns (133 MHz) | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13, 16, 24, 27 and 30 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` | `signoff/thp_codec.toml` |
-| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | 7.518 ns | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in runs 16, 24, 27 and 30 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` | `signoff/thp_codec_rx_count.toml` |
-| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24, 27 and 30 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
-| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04, as a metal-only change of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | 9fc72de | SIGNOFF PASS with `--release`, clean checkout (run 20); again in runs 24, 27 and 30 | `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
-| 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks | 6.666 ns (150 MHz) | 2b3e99a | SIGNOFF PASS, clean checkout (run 27, again in run 30); with `--release` on the working build of the same commit, lock and record included (run 26) | `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
-| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks | 7.518 ns | 264c76b | SIGNOFF PASS with `--record` on the working build (run 29) and from a clean checkout of 5c9a9a7 (run 30); `make release-3.0` on each of those builds: SIGNOFF PASS with `--release`, 31 checks passed, lock and record included (runs 29 and 30) | `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
+| 1.0 | the codec | 7.518 ns (133 MHz) | ca66162 | SIGNOFF PASS with `--release`, clean checkout (run 10); again on the rebuilt base in runs 13, 16, 24, 27, 30 and 32 | `runs/07_release.rst` | `make gds`, `make release-1.0`, `make handoff HANDOFF_RELEASE=1.0` | `signoff/thp_codec.toml` |
+| 1.1 | RX_COUNT at 0x08, ID version 0x02, as an ECO on 1.0 | 7.518 ns | cd6fee2 (layout of a091511) | SIGNOFF PASS with `--release`, clean checkout (run 14); again on the rebuilt layout in runs 16, 24, 27, 30 and 32 | `runs/08_eco_rx_count.rst` | `make eco`, `make release-1.1`, `make handoff HANDOFF_RELEASE=1.1` | `signoff/thp_codec_rx_count.toml` |
+| 1.2 | ID version 0x03 from revision ties, 67 spare islands, as an ECO on 1.1; the base masks for tapeout | 7.518 ns | 2676f66 | SIGNOFF PASS with `--release`, clean checkout (run 17); again on the rebuilt layout in runs 19, 24, 27, 30 and 32 | `runs/09_spares.rst` | `make spares`, `make release-1.2`, `make handoff HANDOFF_RELEASE=1.2` | `signoff/thp_codec_spares.toml` |
+| 1.3 | RX_LOST at STATUS bit 4, ID version 0x04 and the held symbol reset, as metal-only changes of 1.2 (eight masks, Via1 to Metal5) | 7.518 ns | fb44454 (loss flag alone: 9fc72de) | SIGNOFF PASS with `--record` (run 31) and from a clean checkout of 2576bbc (run 32); with `--release` on the build of run 32, 31 checks passed, lock and record included; the loss flag alone: SIGNOFF PASS with `--release` (run 20) and in runs 24, 27 and 30 | `runs/14_reset_assert.rst`, `runs/10_rx_lost.rst` | `make rx-lost`, `make release`, `make handoff` | `signoff/thp_codec_rx_lost.toml` |
+| 2.0 | the 150 MHz grade of 1.3: same RTL, ID and pins, laid out afresh, new base masks; the held reset as a metal-only change on its layout | 6.666 ns (150 MHz) | fb44454 (base layout: 2b3e99a) | SIGNOFF PASS with `--record` (run 31) and from a clean checkout of 2576bbc (run 32); with `--release` on the build of run 32, 31 checks passed, lock and record included; the base layout: SIGNOFF PASS in runs 27 and 30, with `--release` in run 26 | `runs/14_reset_assert.rst`, `runs/12_g150.rst` | `make g150`, `make release-2.0`, `make handoff HANDOFF_RELEASE=2.0` | `signoff/thp_codec_g150.toml` |
+| 3.0 | 1.3 at 133 MHz in the cost-reduced chip's 1,344.00 x 997.92 um slot: same RTL and ID, pins in 1.3's order, laid out afresh, new masks; the held reset as a metal-only change on its layout | 7.518 ns | fb44454 (base layout: 264c76b) | SIGNOFF PASS with `--record` (run 31) and from a clean checkout of 2576bbc (run 32); with `--release` on the build of run 32, 31 checks passed, lock and record included; the base layout: SIGNOFF PASS with `--release` in runs 29 and 30 | `runs/14_reset_assert.rst`, `runs/13_compact.rst` | `make compact`, `make release-3.0`, `make handoff HANDOFF_RELEASE=3.0` | `signoff/thp_codec_compact.toml` |
 
 The views of each release are the GDS, the abstract LEF with pin antennas,
 the final netlist, Liberty for func and shift at slow and fast, slow and fast
